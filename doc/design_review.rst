@@ -1,0 +1,199 @@
+Design Review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. Rows DR-01 to
+DR-15 come from that review. Rows SR-1 to SR-5 come from a second review of the refined design,
+which changed some of the earlier fixes (SR-4 tightens DR-10). Each
+row gives the case that fails without the fix, the fix that was adopted, and the testbench run
+(``+test=NAME``) or flow step that must show it. The status is updated when that run or step
+passes.
+
+.. Testbench runs, kept here so that a renamed run is changed in one place
+
+.. |smoke| replace:: ``+test=smoke``
+.. |workload| replace:: ``+test=workload``
+.. |bist| replace:: ``+test=bist``
+.. |track| replace:: ``+test=track``
+.. |twoway| replace:: ``+test=twoway``
+.. |resets| replace:: ``+test=resets``
+.. |ring| replace:: ``+test=ring``
+.. |frame| replace:: ``+test=frame``
+.. |steer| replace:: ``+test=steer``
+.. |fll| replace:: ``+test=fll``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-01
+     - A Costas loop settles at 0 or 180 degrees with equal chance. Bits read from the prompt's
+       sign are then all inverted after a 180-degree lock (0x00003A7C reads as 0xFFFFC583), and
+       nothing marks where a word begins.
+     - high
+     - Differential encoding against the peer's previous prompt sign, and entries framed by a
+       sync word and a CRC-8. An entry is stored only when both match.
+     - |track|, peer locked at 180 degrees with a phase slip inside an entry
+     - open
+   * - DR-02
+     - The transmitter had no source for its message, so the peer never learns the range that
+       your node measured and no two-way difference can be formed.
+     - high
+     - A double-buffered message buffer in the transmit path, loaded with the next peer's range
+       in turn or from the host over SPI.
+     - |twoway|, two nodes exchanging entries end to end
+     - open
+   * - DR-03
+     - Receive time counted after the receive FIFO and transmit time counted at the transmit
+       FIFO write can slip one sample against each other at each reset, which moves the measured
+       offset by 12.5 ns.
+     - high
+     - One time base in ``clk_sample``, samples tagged at capture, transmit samples released at
+       their own index, PPS stamped in ``clk_sample``.
+     - |resets|, transmit-to-receive delay equal after every kind of reset
+     - open
+   * - DR-04
+     - The measurement unit had no path to the reported range. The report write and read of one
+       peer could meet in one cycle, and a 64-bit entry written in two halves could be read torn.
+     - medium
+     - Both report macros written in one cycle as one 256 x 64 memory. Port B reads a peer only
+       after the tracking update's done strobe for it.
+     - assertion in every run that the two ports never address one entry in a cycle, torn-entry
+       case in |twoway|
+     - open
+   * - DR-05
+     - A two-flop reset synchronizer on the SPI clock eats the first two clocks of the first
+       transfer after reset, which then writes the wrong register. A handshake toggle cleared by
+       ``spi_cs_n`` sends a second word.
+     - high
+     - SPI shift logic reset asynchronously by ``spi_cs_n`` high or ``rst_n`` low and released by
+       the falling edge of ``spi_cs_n`` with a minimum lead. The toggle is cleared by ``rst_n``
+       only.
+     - |resets|, a write in the first transfer after each reset, and recovery and removal timing
+       in ``func``
+     - open
+   * - DR-06
+     - A soft reset of one side of an asynchronous FIFO in mid-traffic leaves the other pointer,
+       so the core pops 23 stale entries and the time base gains 575 ns without a flag.
+     - high
+     - Each FIFO reset as a unit and released when both sides have seen the reset, with a sticky
+       time-lost flag and the interrupted slot marked invalid.
+     - |resets|, each soft reset alone in every cycle of a FIFO transfer
+     - open
+   * - DR-07
+     - A BIST start over SPI can fall in the cycle the ring writer uses its SRAM, breaking the
+       macro's rule of no access one cycle either side of a BIST-enable change. After BIST the
+       units find memories they did not write.
+     - medium
+     - The wrappers fence every BIST-enable change, the BIST controller holds the datapath in
+       reset while it runs, and the specification states what is lost.
+     - |bist|, entered and left in mid-traffic, with an assertion on the fence
+     - open
+   * - DR-08
+     - At the shortest slot with 64 peers an entry arrives every 6.5 us and reading one takes
+       6.4 us, so the writer overtakes the host without notice and can change an entry between its
+       SPI words.
+     - medium
+     - Writer priority, a sticky overrun flag, and reads of a whole entry through a snapshot.
+     - |ring|
+     - open
+   * - DR-09
+     - Scan shift fails. A synchronized ``scan_en`` takes chain data, reset synchronizers and
+       soft-reset flops clear their domains as the chain passes ones through them, ``spi_cs_n``
+       holds the SPI flops in reset, and the kit has no falling-edge scan flop.
+     - high
+     - ``scan_en`` and ``test_mode`` as unsynchronized test pins, every reset straight from
+       ``rst_n`` in ``test_mode``, falling-edge capture on inverted clocks at the chain heads, and
+       lockup latches between clock trees.
+     - scan shift simulation of all four chains on the final netlist
+     - open
+   * - DR-10
+     - A code step of 80 ns at a phase above 0.926 chip needs two carries in one sample, and a
+       step of -30 ns borrows. The Gold generator can follow neither.
+     - medium
+     - Steps bounded to a quarter chip a sample, larger corrections spread over later samples.
+       Tightened to an eighth of a chip by SR-4.
+     - |steer|, at both step limits
+     - open
+   * - DR-11
+     - A 5 pF board load is above the output pads' Liberty limits (2.095 pF, 1.2 ns transition),
+       so every output fails the electrical check, and the budgets used the 1 pF delay.
+     - high
+     - Output pads' outside pins listed under ``[[timing.macro_pin]]`` and held to the
+       characterized range (to 15 pF). Budgets recomputed at 3.3 to 3.7 ns pad delay.
+     - sign-off electrical and slack in ``func``
+     - open
+   * - DR-12
+     - An 80 um SRAM channel offers about 380 tracks on Metal3 and Metal5 for some 280 nets (74%),
+       beside about 520 hold cells on SRAM inputs.
+     - medium
+     - Channels of 120 um and a column of about 1,250 um.
+     - global route without overflow in the channels, congestion map in the run record
+     - open
+   * - DR-13
+     - A 1,610 um core gives 53.3% utilization at 0.8 mm2 of cells.
+     - low
+     - Core side given as 1,630 to 1,690 um.
+     - utilization script on the placed design
+     - open
+   * - DR-14
+     - The unit total left no room for the cells that layout adds (hold cells, spares, ties,
+       clock trees), about 1,500.
+     - low
+     - Cells counted on the synthesized netlist, layout additions listed apart.
+     - cell count at first synthesis in the run table
+     - open
+   * - DR-15
+     - The tracking budget started at the FIFO output, while the requirement counts from the
+       slot's last sample.
+     - low
+     - Budget counted from the capture of the last integrated sample, 159 of 200 cycles at 64
+       lags.
+     - |workload| and |track|, ``FIGURE track_latency_cycles``
+     - open
+   * - SR-1
+     - The two-way difference could subtract a range to one peer from a range reported for
+       another peer, or from another frame.
+     - high
+     - The message carries the addressee and the range held in the frame before the entry
+       starts, with a frame tag. The receiver holds its own range to each peer from that frame
+       and forms the difference only when addressee and tag match.
+     - |twoway|
+     - open
+   * - SR-2
+     - Nothing aligned the TDMA frames of different nodes, so slots and frame tags did not
+       correspond.
+     - high
+     - ``CTRL.pps_align`` restarts the time base at the next PPS, and ``FRAME_ADJ`` lengthens or
+       shortens the last slot of the next frame by whole samples. A continuous 48-bit sample
+       count serves ranges and phase propagation.
+     - |frame|
+     - open
+   * - SR-3
+     - A carrier loop that sees its peer once a frame can lock falsely at multiples of half the
+       frame rate (25 Hz at 20 ms).
+     - high
+     - A frequency discriminator on the prompt's two half-slot sums pulls the carrier in before
+       and alongside Costas tracking.
+     - |fll|
+     - open
+   * - SR-4
+     - A quarter-chip step added to the nominal 0.25575 chip advances 0.50575 chip in one sample
+       and can cross two half-chip boundaries.
+     - medium
+     - Steps bounded to an eighth of a chip a sample, an advance of at most 0.38075 chip.
+     - |steer|, at both step limits
+     - open
+   * - SR-5
+     - No sign-off mode timed the scan capture cycle.
+     - medium
+     - A ``capture`` mode with ``test_mode`` = 1, ``scan_en`` = 0 and every domain on
+       ``clk_core`` at 25 MHz, without asynchronous clock groups, timed for setup and hold at
+       both corners.
+     - sign-off timing in ``capture``, open until the mode's constraints are timed
+     - open
