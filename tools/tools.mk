@@ -1,0 +1,23 @@
+# Helmsman tool commands
+
+FLOW_THREADS ?= 8
+export FLOW_THREADS
+
+# Synthesis: gatesyn with the project's script
+SYNTH_TOOL ?= gatesyn
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout: laypnr, which takes OpenROAD's commands and Tcl
+PNR_TOOL ?= laypnr
+PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
+
+# Pictures and the floorplan check: OpenROAD itself, which reads DEF
+VIEW_TOOL ?= openroad
+VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash
+
+# Equivalence: eqcheck, driven by tools/eqcheck.sh
+EQ_RUN = tools/eqcheck.sh
+EQ_FILES = tools/eqcheck.sh tools/eqcheck_pads.pl
+
+# Sign-off command
+SIGNOFF ?= signoff
