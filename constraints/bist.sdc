@@ -1,0 +1,14 @@
+# Helmsman memory BIST mode
+
+set helmsman_mode bist
+source constraints/clocks.sdc
+
+# Test pins
+# The BIST controller runs at speed on the functional clocks, so the test pins are set as in func.
+# test_mode is a static strap that selects the functional clocks and resets in operation.
+set_case_analysis 0 [get_ports test_mode]
+# scan_en is low in operation, so every scan flop takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/io.sdc
+source constraints/crossings.sdc
