@@ -4,7 +4,7 @@ include tools/tools.mk
 
 FLOW := build/flow
 STAMPS := $(FLOW)/stamps
-MODES := func shift bist
+MODES := func shift bist capture
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 

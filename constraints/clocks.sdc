@@ -2,19 +2,24 @@
 
 # Mode setting comes from the mode file that sources this one
 if {![info exists helmsman_mode]} {
-    error "source func.sdc, shift.sdc or bist.sdc, not clocks.sdc"
+    error "source a mode file (func, shift, bist or capture), not clocks.sdc"
 }
 
+# Test clocking
+# In shift and capture, test_mode runs every domain on clk_core from the tester at 25 MHz.
+set test_clocking [expr {$helmsman_mode in {shift capture}}]
+
 # Core clock
-if {$helmsman_mode eq "shift"} {
+if {$test_clocking} {
     create_clock -name clk_core -period 40.0 [get_ports clk_core]
 } else {
     create_clock -name clk_core -period 7.299 [get_ports clk_core]
 }
 
 # Sample, SPI and DAC clocks
-# In shift the sample and SPI domains run on clk_core through the clock muxes, so these clocks exist only in func and bist.
-if {$helmsman_mode ne "shift"} {
+# In shift and capture the sample and SPI domains run on clk_core through the clock muxes, so these clocks exist
+# only in func and bist.
+if {!$test_clocking} {
     create_clock -name clk_sample -period 25.0 [get_ports adc_clk]
     create_clock -name clk_spi -period 50.0 [get_ports spi_sclk]
     create_generated_clock -name clk_dac -source [get_ports adc_clk] -master_clock clk_sample -divide_by 1 [get_ports dac_clk]

@@ -45,6 +45,11 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# scan capture: every domain on clk_core at the tester's 25 MHz, scan_en low
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # scan ports, timed in shift only
 [[timing.port]]
 name = ["scan_in*"]
