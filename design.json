@@ -91,7 +91,11 @@
  },
  "spec": "doc/specification.rst",
  "model": "tb/helmsman_model_pkg.sv",
- "macros": [],
+ "macros": [
+  "RM_IHPSG13_1P_64x64_c2_bm_bist",
+  "RM_IHPSG13_1P_256x64_c2_bm_bist",
+  "RM_IHPSG13_2P_256x32_c2_bm_bist"
+ ],
  "platform": "ihp-sg13g2",
  "flow": {
   "config": "flow/config.tcl",

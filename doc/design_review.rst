@@ -3,7 +3,9 @@ Design Review
 
 The plan was reviewed before design work by working concrete cases through it. Rows DR-01 to
 DR-15 come from that review. Rows SR-1 to SR-5 come from a second review of the refined design,
-which changed some of the earlier fixes (SR-4 tightens DR-10). Each
+which changed some of the earlier fixes (SR-4 tightens DR-10). Rows IR-1 and IR-2 form the group
+found during implementation, when the steering and the message timing were worked through the
+units' specifications. Each
 row gives the case that fails without the fix, the fix that was adopted, and the testbench run
 (``+test=NAME``) or flow step that must show it. The status is updated when that run or step
 passes.
@@ -196,4 +198,26 @@ passes.
        ``clk_core`` at 25 MHz, without asynchronous clock groups, timed for setup and hold at
        both corners.
      - sign-off timing in ``capture``, open until the mode's constraints are timed
+     - open
+   * - IR-1
+     - The clock filter steered the transmit code only within a burst, and the code restarted at
+       chip 0 at every burst. After N frames of drift correction the transmit time had not
+       moved, so the two-way difference stayed, while the filter's loop model counted the
+       steering as moved own time. The two-way loop could not close.
+     - high
+     - The filter keeps S, the code steering applied so far. Each burst starts with its code at
+       S, each reported range is D + S, and whole samples of S go to the frame as one-sample
+       adjustments through the frame-adjust path. A hold stops steering that would take S past
+       3/8 chip.
+     - |twoway| and |steer|
+     - open
+   * - IR-2
+     - The measurement record carried the held range after the slot's update. In frame
+       80k + 79 a peer's completed entry, tagged 80k - 1, met the range just held with tag
+       80k + 79, so no difference was ever formed. A node with own slot 0 sends each bit one
+       frame late, so its entries complete in frame 80k + 80.
+     - high
+     - The record carries the held range and tag from before the update. Nodes in two-way
+       exchanges must not use own slot 0.
+     - |twoway|
      - open

@@ -184,12 +184,14 @@ Reset values apply after ``rst_n``.
        Bit 4 ``bist_done`` (RO). Bit 5 ``bist_fail`` (RO). Bit 6 ``tx_underrun`` (W1C): a
        transmit sample was late and dropped. Bit 7 ``twoway`` (W1C): a two-way entry was
        written. Bit 8 ``pps`` (W1C): a PPS edge was time-stamped. Bit 9 ``frame_adj_pending``
-       (RO). Bit 10 ``pps_align_pending`` (RO).
+       (RO): a frame adjustment, written or made by the clock filter, is not yet applied.
+       Bit 10 ``pps_align_pending`` (RO).
    * - 0x03
      - ``NODE``
      - RW, reset 0. Bits 5:0 ``node_id``, the peer number of this node. Bits 14:8
-       ``own_slot``, the slot in which this node transmits. Bits 21:16 ``own_code``, its
-       Gold code number.
+       ``own_slot``, the slot in which this node transmits, not 0 while ``CTRL.filter_enable``
+       is set or the node takes part in two-way exchanges. Bits 21:16 ``own_code``, its Gold
+       code number.
    * - 0x04
      - ``SLOT``
      - RW, reset 0x2400_2710 (integrated 9,216, slot 10,000). Bits 13:0 ``slot_len`` in
@@ -202,8 +204,11 @@ Reset values apply after ``rst_n``.
      - ``FRAME_ADJ``
      - RW. Bits 7:0, signed samples. A write lengthens (positive) or shortens the last slot
        of the next frame by that many samples, once. ``STATUS.frame_adj_pending`` is set
-       until it has been applied. Keep ``slot_len`` + ``FRAME_ADJ`` - ``int_len`` at 64 or
-       more, so that the adjusted slot keeps a guard interval.
+       until it has been applied. A write while it is set is ignored. The clock
+       filter makes adjustments of one sample itself to follow its steering. A write moves
+       the node's own time, which the filter then measures as offset. Keep
+       ``slot_len`` + ``FRAME_ADJ`` - ``int_len`` at 64 or more, so that the adjusted slot
+       keeps a guard interval.
    * - 0x07, 0x08
      - ``PEER_EN``
      - RW, reset 0. One bit a peer, peers 0 to 31 in 0x07 and 32 to 63 in 0x08. Peer p is

@@ -8,7 +8,7 @@ Design
 Helmsman-TWTT is the baseband of a pseudolite ground transmitter. A group of up to 64 nodes
 shares one radio channel in a TDMA frame, and every node keeps its clock aligned to its peers by
 two-way time transfer. Each node transmits a spread-spectrum burst in its own slot and, in every
-other slot, receives one peer. For that peer it correlates the slot against 48 code delays,
+other slot, receives one peer. For that peer it correlates the slot against 32 code delays,
 updates the peer's code and carrier loops, records a code and a carrier pseudorange, and decodes
 one bit of the peer's message. The message carries the range that the peer measured to a chosen
 node. When a peer reports its range to your node, the chip subtracts it from your own range to
@@ -47,7 +47,7 @@ Signal
    * - Message
      - one differentially encoded bit per transmitted slot, which is one bit a frame from each peer
    * - Lags
-     - ``LAG_COUNT`` = 48 at half-chip spacing, a search window of 24 chips (2.35 us)
+     - ``LAG_COUNT`` = 32 at half-chip spacing, a search window of 16 chips (1.56 us)
    * - Transmit
      - 10-bit I and Q at 40 MS/s, double data rate on the forwarded ``dac_clk``
 
@@ -64,7 +64,8 @@ output chip is G1 stage 10 XOR G2 stage 10. G1 starts at all ones. G2 starts at
 ``10'h3FF ^ {code_number[5:0], 4'b0000}``. A chip value of 0 means +1 and 1 means -1.
 
 Peer p transmits code number p, and your node transmits ``NODE.own_code``. Every node restarts its
-code at chip 0 at the start of its own slot, so a peer's burst arrives at a delay D (in chips)
+code at chip 0 at the start of its own slot, offset by the fraction of a sample that its clock
+filter has steered (see `Two-way time transfer`_), so a peer's burst arrives at a delay D (in chips)
 after the start of the receiving node's slot. D is the clock offset between the two nodes plus the
 propagation delay.
 
@@ -100,8 +101,10 @@ takes its time from these tags.
 Two controls align the frames of different nodes. ``CTRL.pps_align`` restarts the time base at
 frame 0, slot 0, index 0 on the next rising edge of ``pps_in``. Nodes that share a PPS then start
 their frames together. ``FRAME_ADJ`` then lengthens or shortens the last slot of the next frame by
-a signed number of samples (-128 to +127), once, which keeps the frames of nodes with different
-sample clocks aligned. Neither control touches ``sample_count``. Ranges and the carrier phase
+a signed number of samples (-128 to +127), once. While the clock filter is enabled it makes such
+adjustments of one sample itself, which keep the frames of nodes with different sample clocks
+aligned. A ``FRAME_ADJ`` write is ignored while an adjustment of either kind is pending, and a write
+wins over a filter request in the same cycle. Neither control touches ``sample_count``. Ranges and the carrier phase
 carried from one of a peer's slots to the next are computed from ``sample_count``, and a frame
 adjustment does not appear in a measurement.
 
@@ -146,16 +149,27 @@ next entry carries the contents of ``TX_MSG`` instead.
 Because the tag names the frame, the two ranges of a pair always come from the same frame. The
 receiving node keeps its own held ranges from that frame until the entry has been decoded, and
 the last bit of an entry arrives in the same frame (mod 80 equal to 79) in which the next ranges
-are held. Note that the frame tags of two nodes match only when their frame indices agree, so
-every node must have been aligned with ``CTRL.pps_align`` to the same PPS.
+are held. The measurement record of that slot carries the range held before the slot's update, so
+the entry is differenced against the range of the frame that its tag names. A node whose own slot
+is 0 sends each bit one frame later, so its entries would complete in the next period and never
+match. You must give every node that takes part in two-way exchanges an own slot other than 0.
+Note that the frame tags of two nodes match only when their frame indices agree, so every node
+must have been aligned with ``CTRL.pps_align`` to the same PPS.
 
 Two-way time transfer
 ---------------------
 
-Let node A's clock read t + x_A at true time t, and node B's clock t + x_B, and let tau be the
-propagation delay between them. Both nodes start B's slot when their own clock reads T.
-B's burst leaves at true time T - x_B and arrives at T - x_B + tau. A's slot for B started at
-T - x_A, so A measures the pseudorange
+Each node's own time is its time base plus S, the code steering that its clock filter has
+applied, signed, in chips. The filter moves whole samples of S into the frame length, one sample
+at a time, and keeps the rest (less than a sample in normal operation, at most 3/4 chip) in the
+code: every burst starts with its code at position S, that is S chips early, and every measured
+delay D is reported as D + S, with S taken at the slot's start. Steering therefore moves the
+node's transmit time and its measurements together, as the filter's loop model assumes.
+
+Let node A's own time read t + x_A at true time t, and node B's t + x_B, and let tau be the
+propagation delay between them. B's burst for its slot leaves when B's own time reads T, at true
+time T - x_B, and arrives at T - x_B + tau. A's own time reads T at true time T - x_A, so A reports
+the pseudorange
 
 .. math::
 
@@ -282,7 +296,7 @@ reach the transmit NCOs and the receive code and carrier NCOs.
 
 The transmit path builds the burst of your node's slot during samples 0 to ``int_len`` - 1 of
 slot ``NODE.own_slot``, when ``CTRL.tx_enable`` is set. The Gold generator and code NCO restart at
-the burst, the message buffer supplies the bit, and a free-running carrier NCO with a 10-bit
+the burst with the code position at S, the message buffer supplies the bit, and a free-running carrier NCO with a 10-bit
 sine and cosine table gives I and Q. Samples are computed eight samples ahead, tagged with their
 slot and index, and passed through a 16-entry asynchronous FIFO. The sample side releases each at
 its index. The transmit-to-receive delay is therefore the same number of sample periods after

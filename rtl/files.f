@@ -28,6 +28,7 @@ rtl/shared_multiplier.sv
 rtl/sincos_table.sv
 rtl/spi_registers.sv
 rtl/spi_shift.sv
+rtl/steer_offset.sv
 rtl/steering.sv
 rtl/time_base.sv
 rtl/time_control.sv

@@ -148,6 +148,14 @@ module helmsman_core
   logic tx_active;
   logic [6:0] tx_bit_index;
   logic tx_msg_pending;
+  logic signed [17:0] steer_offset;
+  logic filter_adj_req;
+  logic signed [7:0] filter_adj;
+  logic filter_adj_taken;
+
+  // Frame adjustment requests of the register port and the clock filter
+  logic adjust_req;
+  logic signed [7:0] adjust_value;
 
   // Memory BIST outputs
   logic bist_running;
@@ -199,6 +207,12 @@ module helmsman_core
 
   assign rst_datapath_n = test_mode ? rst_n_pad : rst_datapath_q;
 
+  // Frame adjustment: a host write wins a tie, and the front end ignores either request while
+  // one is pending, so the filter learns here whether its request was taken
+  assign adjust_req = frame_adj_req | filter_adj_req;
+  assign adjust_value = frame_adj_req ? frame_adj : filter_adj;
+  assign filter_adj_taken = filter_adj_req && !frame_adj_req && !frame_adj_pending;
+
   // Units
   helmsman_frontend u_frontend (
     .clk_sample        (clk_sample),
@@ -219,8 +233,8 @@ module helmsman_core
     .cfg_frame_slots   (cfg_frame_slots),
     .cfg_pps_align     (cfg_pps_align),
     .pps_align_done    (pps_align_done),
-    .frame_adj_req     (frame_adj_req),
-    .frame_adj         (frame_adj),
+    .frame_adj_req     (adjust_req),
+    .frame_adj         (adjust_value),
     .frame_adj_pending (frame_adj_pending),
     .soft_rst_sample   (soft_rst_sample),
     .carr_init_phase   (carr_init_phase),
@@ -290,6 +304,7 @@ module helmsman_core
     .smp_invalid      (smp_invalid),
     .cur_frame        (cur_frame),
     .slot_count       (slot_count),
+    .steer_offset     (steer_offset),
     .slot_active      (slot_active),
     .code_init_pos    (code_init_pos),
     .code_freq        (code_freq),
@@ -400,6 +415,7 @@ module helmsman_core
     .smp_slot          (smp_slot),
     .smp_index         (smp_index),
     .smp_first         (smp_first),
+    .smp_last_int      (smp_last_int),
     .cur_frame         (cur_frame),
     .diff_valid        (diff_valid),
     .diff_value        (diff_value),
@@ -410,6 +426,10 @@ module helmsman_core
     .offset_est        (offset_est),
     .drift_est         (drift_est),
     .tx_underrun       (tx_underrun),
+    .steer_offset      (steer_offset),
+    .filter_adj_req    (filter_adj_req),
+    .filter_adj        (filter_adj),
+    .filter_adj_taken  (filter_adj_taken),
     .clk_sample        (clk_sample),
     .rst_sample_n      (rst_sample_n),
     .tb_valid          (tb_valid),

@@ -26,6 +26,7 @@ module helmsman_filter
   input  logic [SLOT_BITS-1:0]                smp_slot,
   input  logic [INDEX_BITS-1:0]               smp_index,
   input  logic                                smp_first,
+  input  logic                                smp_last_int,
   input  logic [15:0]                         cur_frame,
 
   // two-way difference and message from the measurement unit
@@ -40,6 +41,14 @@ module helmsman_filter
   output logic signed [31:0]                  offset_est,
   output logic signed [31:0]                  drift_est,
   output logic                                tx_underrun,
+
+  // accumulated code steering for the tracking update, signed, 2^-16 chip
+  output logic signed [17:0]                  steer_offset,
+
+  // whole-sample frame adjustment, merged with the register port's
+  output logic                                filter_adj_req,
+  output logic signed [7:0]                   filter_adj,
+  input  logic                                filter_adj_taken,
 
   // sample domain: DAC launch
   input  logic                                clk_sample,
@@ -66,6 +75,9 @@ module helmsman_filter
   logic signed [43:0]     applied_steer;
   logic [PHASE_WIDTH-1:0] code_steer_local;
   logic [PHASE_WIDTH-1:0] carr_steer_local;
+  logic signed [OFFSET_WIDTH-1:0] code_offset;
+  logic                   hold_ahead;
+  logic                   hold_behind;
 
   logic                   slot_start;
   logic                   chip_sign;
@@ -121,6 +133,8 @@ module helmsman_filter
     .clk               (clk_core),
     .rst_n             (rst_n),
     .cfg_filter_enable (cfg_filter_enable),
+    .hold_ahead        (hold_ahead),
+    .hold_behind       (hold_behind),
     .steer_valid       (steer_valid),
     .steer_code_next   (steer_code_next),
     .steer_carr_next   (steer_carr_next),
@@ -129,6 +143,26 @@ module helmsman_filter
     .code_steer        (code_steer),
     .carr_steer        (carr_steer),
     .applied_steer     (applied_steer)
+  );
+
+  // Own time offset carried by the code, and its whole samples handed to the frame
+  steer_offset u_steer_offset (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .cfg_frame_slots (cfg_frame_slots),
+    .cfg_code_freq   (cfg_code_freq),
+    .code_steer      (code_steer),
+    .smp_valid       (smp_valid),
+    .smp_first       (smp_first),
+    .smp_last_int    (smp_last_int),
+    .smp_slot        (smp_slot),
+    .adjust_request  (filter_adj_req),
+    .adjust_value    (filter_adj),
+    .adjust_taken    (filter_adj_taken),
+    .offset          (code_offset),
+    .hold_ahead      (hold_ahead),
+    .hold_behind     (hold_behind),
+    .offset_track    (steer_offset)
   );
 
   // Transmit samples, TX_LEAD samples ahead
@@ -147,6 +181,7 @@ module helmsman_filter
     .carr_steer       (carr_steer),
     .code_steer_local (code_steer_local),
     .carr_steer_local (carr_steer_local),
+    .code_start       (code_offset),
     .smp_valid        (smp_valid),
     .smp_slot         (smp_slot),
     .smp_index        (smp_index),

@@ -76,4 +76,7 @@ package helmsman_pkg;
   localparam int TX_ENTRY_BITS = 1 + 8 + SLOT_BITS + INDEX_BITS;
   localparam int TX_DAC_LATENCY = 3;
 
+  // Clock filter: accumulated code steering, signed, 2^-32 chip, held within one chip
+  localparam int OFFSET_WIDTH = PHASE_WIDTH + 2;
+
 endpackage

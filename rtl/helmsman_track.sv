@@ -33,6 +33,9 @@ module helmsman_track
   input  logic [COUNT_BITS-1:0]               slot_count,
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // accumulated code steering of the clock filter, signed, 2^-16 chip
+  input  logic signed [17:0]                  steer_offset,
+
   // per-slot replica set-up
   output logic                                slot_active,
   output logic signed [47:0]                  code_init_pos,
@@ -185,6 +188,15 @@ module helmsman_track
   logic [7:0]  latency_count;
   logic        frame_held;
   logic        dump_accept;
+
+  // Own time offset at the slot start, and the ranges of the record
+  logic [1:0]  first_delay;
+  logic signed [17:0] start_offset;
+  logic signed [17:0] current_offset;
+  logic [16:0] range_low;
+  logic [29:0] record_range;
+  logic [29:0] record_held_range;
+  logic [9:0]  record_held_tag;
 
   // Loop state
   loop_state_t captured;
@@ -364,6 +376,20 @@ module helmsman_track
     end
   end
 
+  // Own time offset at the slot start; the filter's copy shows the samples before the first one
+  // two cycles after it, and the next sample comes two cycles later at the earliest
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      first_delay <= '0;
+      start_offset <= '0;
+    end else begin
+      first_delay <= {first_delay[0], smp_valid && smp_first};
+      if (first_delay[1]) begin
+        start_offset <= steer_offset;
+      end
+    end
+  end
+
   // Phase sequencer
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -373,6 +399,7 @@ module helmsman_track
       current_frame <= '0;
       current_start <= '0;
       current_invalid <= 1'b0;
+      current_offset <= '0;
       late_update <= 1'b0;
       latency_count <= '0;
     end else begin
@@ -387,6 +414,7 @@ module helmsman_track
             current_frame <= cur_frame;
             current_start <= slot_count[31:0];
             current_invalid <= invalid_seen || smp_invalid;
+            current_offset <= start_offset;
             latency_count <= '0;
             late_update <= 1'b0;
             phase <= !tracked_now ? PHASE_SETUP : dump ? PHASE_UPDATE : PHASE_WAIT_DUMP;
@@ -682,6 +710,10 @@ module helmsman_track
       elapsed <= '0;
       stale <= 1'b0;
       freq_word <= '0;
+      range_low <= '0;
+      record_range <= '0;
+      record_held_range <= '0;
+      record_held_tag <= '0;
     end else begin
       fll_step1 <= 1'b0;
       report_step <= 1'b0;
@@ -786,14 +818,29 @@ module helmsman_track
       if (code_step[6] && (mode_lock || mode_strong || mode_search)) begin
         state.code_delay <= (mode_search && search_wrap) ? SEARCH_START : delay_sum;
       end
+      // Delay in the node's own time, modulo 2^14 chips, added in two halves
+      if (code_step[7]) begin
+        range_low <= {1'b0, state.code_delay[15:0]} + {1'b0, current_offset[15:0]};
+      end
+      if (fll_final_step[1]) begin
+        record_range <= {state.code_delay[29:16] + {{12{current_offset[17]}}, current_offset[17:16]} + 14'(range_low[16]),
+                         range_low[15:0]};
+      end
+
+      // The record keeps the held range from before this update
+      if (fll_final_step[2]) begin
+        record_held_range <= state.held_range;
+        record_held_tag <= state.held_tag;
+        if (frame_held && (mode_lock || mode_strong || (mode_weak && !mode_lose))) begin
+          state.held_range <= record_range;
+          state.held_tag <= current_frame[9:0];
+        end
+      end
+
       if (code_step[7]) begin
         if (mode_strong) begin
           state.code_rate <= (code_rate_sum > 29'sd524287) ? 20'h7FFFF
                            : (code_rate_sum < -29'sd524288) ? 20'h80000 : 20'(code_rate_sum);
-        end
-        if (frame_held && (mode_lock || mode_strong || (mode_weak && !mode_lose))) begin
-          state.held_range <= state.code_delay;
-          state.held_tag <= current_frame[9:0];
         end
       end
 
@@ -956,12 +1003,16 @@ module helmsman_track
   assign meas_peer = current_slot[PEER_BITS-1:0];
   assign meas_frame = current_frame;
   assign meas_slot_time = current_start;
-  assign meas_code_range = {2'b00, state.code_delay};
+  assign meas_code_range = {2'b00, record_range};
   assign meas_carr_range = state.carr_phase;
-  assign meas_held_range = {2'b00, state.held_range};
-  assign meas_held_tag = state.held_tag;
+  assign meas_held_range = {2'b00, record_held_range};
+  assign meas_held_tag = record_held_tag;
   assign meas_locked = state.locked;
   assign meas_invalid = current_invalid;
+
+  // The record's delay is final before the frequency loop's last steps
+  range_before_frequency : assert property (@(posedge clk_core) disable iff (!rst_n)
+    fll_final_step[1] |-> !(|code_step));
 
   // Slot-end latency limit
   latency_limit : assert property (@(posedge clk_core) track_done |-> track_latency <= 8'(LATENCY_LIMIT));

@@ -7,6 +7,10 @@ module steering
   input  logic                      rst_n,
   input  logic                      cfg_filter_enable,
 
+  // accumulated steering at its limit, ahead or behind
+  input  logic                      hold_ahead,
+  input  logic                      hold_behind,
+
   // words from the filter sequencer, valid with steer_valid
   input  logic                      steer_valid,
   input  logic signed [31:0]        steer_code_next,
@@ -29,8 +33,15 @@ module steering
   logic [31:0] sample_low;
   logic [23:0] sample_high;
   logic [23:0] high_total;
+  logic        new_held;
+  logic        current_held;
 
-  // Output register, cleared while steering is off and loaded by each new pair of words
+  // Output register, cleared while steering is off and loaded by each new pair of words. A pair
+  // that would drive the accumulated steering further past its limit is cleared instead, and the
+  // sum below counts only what was applied.
+  assign new_held = steer_code_next[31] ? hold_behind : hold_ahead;
+  assign current_held = code_steer[31] ? hold_behind : hold_ahead;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_steer <= '0;
@@ -39,8 +50,11 @@ module steering
       code_steer <= '0;
       carr_steer <= '0;
     end else if (steer_valid) begin
-      code_steer <= steer_code_next;
-      carr_steer <= steer_carr_next;
+      code_steer <= new_held ? '0 : steer_code_next;
+      carr_steer <= new_held ? '0 : steer_carr_next;
+    end else if (current_held) begin
+      code_steer <= '0;
+      carr_steer <= '0;
     end
   end
 

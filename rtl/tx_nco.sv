@@ -22,6 +22,9 @@ module tx_nco
   output logic [PHASE_WIDTH-1:0]      code_steer_local,
   output logic [PHASE_WIDTH-1:0]      carr_steer_local,
 
+  // accumulated code steering, the code position at each burst start
+  input  logic signed [OFFSET_WIDTH-1:0] code_start,
+
   // core-side sample timing
   input  logic                        smp_valid,
   input  logic [SLOT_BITS-1:0]        smp_slot,
@@ -63,6 +66,7 @@ module tx_nco
 
   // oscillator stage
   logic [PHASE_WIDTH-1:0] code_phase;
+  logic                   code_before;
   logic [PHASE_WIDTH-1:0] carr_phase;
   logic [PHASE_WIDTH+1:0] code_sum;
   logic [PHASE_WIDTH+1:0] code_addend_phase;
@@ -164,7 +168,8 @@ module tx_nco
 
   assign slot_start = own_start;
 
-  // Add the three phase inputs through a carry-save stage
+  // Add the three phase inputs through a carry-save stage. A position below zero is held as its
+  // fraction, one chip higher, so its carry out marks the code start instead of a chip step.
   assign code_addend_phase = {2'b00, code_phase};
   assign code_addend_freq = {2'b00, cfg_code_freq};
   assign code_addend_steer = {{2{code_steer_local[PHASE_WIDTH-1]}}, code_steer_local};
@@ -172,7 +177,7 @@ module tx_nco
   assign code_carry = (code_addend_phase & code_addend_freq) | (code_addend_phase & code_addend_steer)
                     | (code_addend_freq & code_addend_steer);
   assign code_sum = code_save + {code_carry[PHASE_WIDTH:0], 1'b0};
-  assign code_advance = own_valid && own_burst && code_sum[PHASE_WIDTH];
+  assign code_advance = own_valid && own_burst && !code_before && code_sum[PHASE_WIDTH];
 
   assign carr_save = carr_phase ^ cfg_carr_freq ^ carr_steer_local;
   assign carr_carry = (carr_phase & cfg_carr_freq) | (carr_phase & carr_steer_local) | (cfg_carr_freq & carr_steer_local);
@@ -180,12 +185,15 @@ module tx_nco
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_phase <= '0;
+      code_before <= 1'b0;
       carr_phase <= '0;
     end else begin
       if (load_code) begin
-        code_phase <= '0;
+        code_phase <= code_start[PHASE_WIDTH-1:0];
+        code_before <= code_start[OFFSET_WIDTH-1];
       end else if (own_valid && own_burst) begin
         code_phase <= code_sum[PHASE_WIDTH-1:0];
+        code_before <= code_before && !code_sum[PHASE_WIDTH];
       end
       if (own_valid) begin
         carr_phase <= carr_save + {carr_carry[PHASE_WIDTH-2:0], 1'b0};
@@ -211,13 +219,17 @@ module tx_nco
       out_slot <= '0;
       out_sample <= '0;
     end else begin
-      out_valid <= own_valid && own_send;
+      out_valid <= own_valid && own_send && !code_before;
       out_chip <= code_chip;
       out_phase <= carr_phase[PHASE_WIDTH-1:PHASE_WIDTH-8];
       out_slot <= own_slot_tag;
       out_sample <= own_index_tag;
     end
   end
+
+  // The burst starts within one chip of its slot
+  start_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+    load_code |-> code_start[OFFSET_WIDTH-1] == code_start[PHASE_WIDTH]);
 
   // Chip value 1 is -1; the message state inverts the chips
   assign push = out_valid;

@@ -52,11 +52,11 @@ A pulse is high for exactly one cycle.
      - in
      - core
      - ``FILTER_Q``, ``FILTER_R``, ``STEER_CTRL``.
-   * - ``smp_valid``, ``smp_slot``, ``smp_index``
+   * - ``smp_valid``, ``smp_slot``, ``smp_index``, ``smp_first``, ``smp_last_int``
      - in
      - core
-     - Sample stream of the front end, one entry a received sample, in time base order.
-       ``smp_first`` is not used.
+     - Sample stream of the front end, one entry a received sample, in time base order, at most
+       one entry every other cycle.
    * - ``cur_frame[15:0]``
      - in
      - core
@@ -82,6 +82,18 @@ A pulse is high for exactly one cycle.
      - out
      - core
      - Pulse when a transmit sample was lost. Sets ``STATUS.tx_underrun``.
+   * - ``steer_offset[17:0]``
+     - out
+     - core
+     - Accumulated code steering ⌊*S* / 2^16⌋, signed, 2^-16 chip, to the tracking update.
+   * - ``filter_adj_req``, ``filter_adj[7:0]``
+     - out
+     - core
+     - Pulse requesting a frame adjustment of ``filter_adj`` (-1 or +1 sample).
+   * - ``filter_adj_taken``
+     - in
+     - core
+     - The front end took the request in the cycle of ``filter_adj_req``.
    * - ``tx_bit_index[6:0]``, ``tx_msg_pending``
      - out
      - core
@@ -139,7 +151,7 @@ Registers
      - Drift estimate, signed 8.24 chips a frame (``x1``).
    * - ``STEER_CODE``
      - 31:0
-     - Code steering step, signed, 2^-32 chip a sample.
+     - Code steering step, signed, 2^-32 chip a sample, zero while held (see `Hold`_).
    * - ``STEER_CARR``
      - 31:0
      - Carrier steering step, 2^-32 cycle a sample, modulo 2^32.
@@ -255,7 +267,8 @@ next prediction, the estimate stays that of the free-running clock while the nod
 
 While ``cfg_filter_enable`` = 0 the output register holds zero. While it is 1, the output
 register takes *code* and *carr* together at the end of each computation, so after the enable
-is set the words stay zero until the next frame boundary or difference has been processed.
+is set the words stay zero until the next frame boundary or difference has been processed. The
+hold described under `Own time offset`_ clears the pair instead.
 
 Timing and order
 ~~~~~~~~~~~~~~~~
@@ -269,6 +282,93 @@ last far longer than a computation, so no frame boundary is lost.
 The output register reaches the transmit NCOs through one transport register placed beside
 them. A new word enters the transmit phase sums two cycles after it appears in the output
 register, against the limit of five. An assertion checks the transport register.
+
+Own time offset
+---------------
+
+The node's own time is the time base plus the code steering that has been applied. The filter
+keeps that steering as *S*, signed, in 2^-32 chip (34 bits), 0 after a datapath reset. The
+fraction of a sample stays in *S* and goes to the code: every burst starts with its code
+position at *S*, and every range that the tracking update reports is the measured delay plus
+*S*. Whole samples go to the frame: the filter asks the front end to shorten or lengthen a frame
+by one sample and takes that sample out of *S* when the frame has been adjusted. *A* of the
+prediction counts the same steering, so the estimate is not disturbed by the transfer.
+
+Accumulation
+~~~~~~~~~~~~
+
+Every sample of the core stream (each cycle with ``smp_valid`` = 1) adds the ``code_steer``
+output register of that cycle to *S*. An own adjustment of the frame by *a* samples (-1 or +1)
+adds *a* × ``code_freq`` to *S* right after the sample with ``smp_last_int`` in the last slot of
+the adjusted frame. So *S* moves with the time base by whole samples and the own time stays
+continuous. A sample is part of *S* three cycles after its ``smp_valid``, and the values below are
+taken so that each holds exactly the samples that it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Use
+     - Value of *S*
+   * - Transmit code start
+     - After every sample before the one whose lead position is the burst's first sample.
+   * - ``steer_offset``
+     - ⌊*S* / 2^16⌋ after every sample before a slot's first sample, shown in the second cycle
+       after that sample's ``smp_valid``.
+   * - Adjustment decision
+     - After every sample before the first sample of slot 1.
+
+Whole samples
+~~~~~~~~~~~~~
+
+Let cycle *n* carry the first sample of slot 1 of a frame. If no own adjustment is outstanding,
+the filter compares *S* with one sample:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Condition
+     - Request
+   * - *S* ≥ ``code_freq``
+     - ``filter_adj`` = -1 (own time ahead, so the frame is shortened)
+   * - *S* < -``code_freq``
+     - ``filter_adj`` = +1
+   * - otherwise
+     - none
+
+``filter_adj_req`` pulses in cycle *n* + 3. When ``filter_adj_taken`` is 1 in that cycle, the
+adjustment is outstanding. Otherwise the request is dropped and the next frame decides again.
+The core takes a filter request only while the front end has no adjustment pending and the
+register port writes no ``FRAME_ADJ`` in the same cycle. Because the request reaches the sample
+side early in slot 1, the front end adjusts the next frame, so the filter counts the next frame
+that starts in the core stream as the adjusted frame, also after a restart of the time base. The
+adjustment stops being outstanding with the step of *S*.
+
+At most one sample is moved every two frames, which is ``code_freq`` / 2 a frame (0.128 chip, or
+0.63 ppm at 20 ms frames and the nominal chip rate). Steering beyond that rate builds up in *S*
+until the hold stops it.
+
+A shortened slot keeps its guard of 64 samples only if ``int_len`` is at most ``slot_len`` - 65,
+so keep it there while the filter runs. A restart of the time base or a sample-path reset while an
+adjustment is outstanding can make the filter and the front end count different frames. The own
+time then steps by one sample, which the filter measures as offset and corrects.
+
+Hold
+~~~~
+
+Two flags limit *S*, and with it the transmit code start:
+
+* ahead, when *S* ≥ 3/8 chip, or *S* ≥ 0 while an own lengthening is outstanding or not yet in *S*,
+* behind, when *S* < -3/8 chip, or *S* < 0 while an own shortening is outstanding or not yet in *S*.
+
+The flags follow *S* by one cycle. While ahead is set, the output register takes zero instead of
+a pair with a positive code word and clears such a pair that it holds, and while behind is set it
+does the same for a negative code word. A cleared pair stays zero until the next computation. *S*
+thus stays within ±3/4 chip. Because *A* sums the output register, the held steering is left out
+of the prediction. So that *S* can reach one sample before it is held, you must keep ``code_freq``
+at 3/8 chip a sample or less while the filter is enabled, which the receive code NCO also needs at
+the largest steering step.
 
 Transmit path
 -------------
@@ -289,8 +389,10 @@ first burst sent is the first that starts after the release.
 Transmit code and carrier
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The code position *p* (unsigned, 2^-32 chip) is 0 at burst index 0, where the Gold generator
-restarts with code ``own_code``. Burst sample *k* sends Gold chip ⌊*p_k* / 2^32⌋ mod 1023, and
+The code position *p* (signed, 2^-32 chip) is *S* at burst index 0 (see `Own time offset`_),
+where the Gold generator restarts with code ``own_code``. Burst sample *k* with *p_k* ≥ 0 sends
+Gold chip ⌊*p_k* / 2^32⌋ mod 1023. A sample with *p_k* < 0 is not sent, so a burst with *S* < 0
+starts -*S* later, with chip 0 at its first sample with *p_k* ≥ 0. The position advances as
 
 .. math::
 
@@ -298,8 +400,8 @@ restarts with code ``own_code``. Burst sample *k* sends Gold chip ⌊*p_k* / 2^3
 
 The code runs through the whole burst also while ``cfg_tx_enable`` is 0, so a burst switched
 on part way is in phase. You must keep ``code_freq`` + ``code_steer`` between 0 and 1 chip a
-sample (``code_freq`` from 1/8 to 7/8 chip), because the generator advances at most once a
-sample and never backwards.
+sample (``code_freq`` from 1/8 to 7/8 chip, and at most 3/8 chip while the filter is enabled),
+because the generator advances at most once a sample and never backwards.
 
 The carrier phase φ (32 bits, 2^-32 cycle) is 0 after a datapath reset and advances once for
 every sample of the core stream:
@@ -312,9 +414,9 @@ where the sample computed for the *n*-th core sample uses φ_n. For both sums, t
 of sample *n* is the one in the output register in the cycle after that sample's
 ``smp_valid``.
 
-The accumulated code steering is not carried from one burst into the next, because the code
-restarts at each burst. Its lasting effect on the transmit timing is through the frame
-alignment of the time base.
+Because each burst starts at *S*, the code steering of every sample moves the transmit timing
+from burst to burst, whole samples through the frame length and the rest through the code
+position.
 
 Samples
 ~~~~~~~
@@ -412,10 +514,13 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` (datapath)
-     - Filter state to the reset values, steering words and *A* to 0, both message buffers
+     - Filter state to the reset values, steering words, *A* and *S* to 0, no own adjustment
+       outstanding, both message buffers
        empty, *s* = 0, carrier phase 0, the burst in progress stopped, the FIFO reset as a unit
        (both ends). Entries the DAC side holds already may still be sent until the unit reset
-       reaches it, two to three sample periods. A computation in progress is lost.
+       reaches it, two to three sample periods. A computation in progress is lost. An
+       adjustment that the front end has taken is still applied to the time base, so the own
+       time moves by one sample, which the filter then measures as offset.
    * - ``rst_sample_n``
      - ``dac_data`` and ``tx_active`` go to 0 at once, so a sample may be cut between its Q
        and I halves. The FIFO resets as a unit and its write side refuses samples until both
@@ -427,11 +532,13 @@ Frame adjust and own slot 0
 ---------------------------
 
 The lead uses ``slot_len`` for every slot. When the own slot is slot 0 and the last slot of
-the previous frame was lengthened or shortened by ``FRAME_ADJ``, the lead positions around the
-frame end repeat or skip, and the burst of that frame stops at the first repeated or skipped
-position. It then sends about its first 8 + ``FRAME_ADJ`` samples (none when ``FRAME_ADJ`` ≤
--8), and lost samples of a long adjust pulse ``tx_underrun``. Use an own slot other than 0 where
-frames are adjusted in operation.
+the previous frame was lengthened or shortened, by ``FRAME_ADJ`` or by the filter, the lead
+positions around the frame end repeat or skip, and the burst of that frame stops at the first
+repeated or skipped position. It then sends about its first 8 + ``FRAME_ADJ`` samples (none when
+``FRAME_ADJ`` ≤ -8), and lost samples of a long adjust pulse ``tx_underrun``. The message of own
+slot 0 also runs one frame late (see `Message`_), so that peers never match its entries. You must
+use an own slot other than 0 while the filter is enabled or the node takes part in two-way
+exchanges.
 
 Clock gating
 ------------

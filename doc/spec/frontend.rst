@@ -202,6 +202,12 @@ or by a restart, is the adjusted frame. Its last slot is ``slot_len`` + ``FRAME_
 and all its other slots keep ``slot_len``. ``frame_adj_pending`` returns to 0 within 200 ns after
 the last sample of the adjusted slot. ``sample_count`` is not adjusted.
 
+The core drives ``frame_adj_req`` and ``frame_adj`` from two sources: ``FRAME_ADJ`` writes of the
+register port and one-sample requests of the clock filter. When both come in the same cycle the
+register write is passed on and the filter's request is refused. The filter sees whether the front
+end took its request, and it asks only early in slot 1 of a frame, so its adjustment always falls
+on the next frame.
+
 You must keep ``slot_len`` + ``FRAME_ADJ`` - ``int_len`` at 64 or more and ``slot_len`` +
 ``FRAME_ADJ`` at 16,384 or less. A restart inside the adjusted frame moves the adjustment to the
 restarted frame. A sample path reset clears the armed adjustment, and because the request is

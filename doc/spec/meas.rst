@@ -54,8 +54,8 @@ All ports are in the ``clk_core`` domain. A pulse is high for exactly one cycle.
      - Record fields, valid with ``meas_valid``. They are copied into the ring entry (see `Ring entry`_).
    * - ``meas_held_range[31:0]``, ``meas_held_tag[9:0]``
      - in
-     - Code pseudorange of the peer that this node holds from the last frame with index mod 80 = 79, and that frame's
-       index mod 1024.
+     - Code pseudorange of the peer that this node held before this slot's update, from the last frame with index mod
+       80 = 79, and that frame's index mod 1024.
    * - ``meas_report``, ``meas_report_addr[7:0]``
      - in
      - A report from the peer was written in this slot, at this report memory address.
@@ -223,6 +223,13 @@ read as a signed 16.16 number of chips, where the reported range is field [31:0]
 the reported range. When a condition fails, nothing is passed on and no kind 1 entry is written.
 
 Records must be at least six cycles apart, which one record a slot always is. An assertion checks this.
+
+Both ranges are in the own time of the node that measured them (see the tracking update's `Own time` section). A
+peer's entry that starts in frame 80k is completed in frame 80k + 79, in the peer's slot. Because the record carries
+the held range from before that slot's update, the entry is differenced against the range held in frame 80k - 1, whose
+tag it carries. This holds for every own slot of the receiving node. A sender whose own slot is 0 sends each bit one
+frame late (see the clock filter's `Message` section), so its entries complete in frame 80k + 80 and never match.
+You must therefore give every node that takes part in two-way exchanges an own slot other than 0.
 
 Transmit message
 ----------------

@@ -52,6 +52,9 @@ All ports are in the ``clk_core`` domain. A pulse is high for exactly one cycle.
      - in
      - Frame index and ``sample_count`` at the first sample of the current slot. Bits 47:32 of
        ``slot_count`` are not read.
+   * - ``steer_offset[17:0]``
+     - in
+     - Accumulated code steering *S* of the clock filter, signed, 2^-16 chip (see `Own time`_).
    * - ``slot_active``, ``code_number[5:0]``
      - out
      - Set-up of the next slot: the slot is tracked, with this peer and code number.
@@ -178,7 +181,7 @@ complement. Delays are in 2^-16 chip, rates in 2^-32 chip or cycle a sample.
      - Bits 22:0 of ``sample_count`` at the first sample of the last received slot.
    * - 154:125
      - ``held_range``
-     - Held code pseudorange, 14.16 chips.
+     - Held code pseudorange in the node's own time, 14.16 chips (see `Held range`_).
    * - 164:155
      - ``held_tag``
      - Frame index mod 1024 of the held range.
@@ -340,11 +343,38 @@ of W. The window holds an entry when bits 79:72 are 0xB5 and the CRC-8 (polynomi
 at address {p, ``entry``}, increments ``entry`` and clears ``history``. Because the sync word's first bit
 is 1, a cleared history cannot match again until 80 new bits have arrived.
 
+Own time
+--------
+
+The delay D is measured against the time base, which the clock filter does not move by less than a
+sample. The filter's steering moves the node's own time by its accumulated code steering *S* (see the
+clock filter's `Own time offset` section), so the ranges that leave the unit are in own time:
+
+.. math::
+
+   R = (D + S_0) \bmod 2^{14} \text{ chips}
+
+where S\ :sub:`0` is ``steer_offset`` two cycles after the slot's ``smp_first`` sample, which is *S*
+after every sample before the slot's first one, floored to 2^-16 chip. The unit keeps S\ :sub:`0`
+of the slot until its update, so a late update takes the right value. The loop state itself keeps D.
+
+The receive code and carrier NCOs also add the steering step at every sample of a slot, while their
+start values come from the loop state. Within a slot the code replica therefore runs ahead of the
+delay D by the steering accumulated since the slot's first sample. With a constant step *c* (2^-32
+chip a sample) the code loop settles at a delay larger by about *c* (``int_len`` - 1) / 2^33 chip,
+which is the change of *S* from the slot start to the middle of the integration. R is therefore the
+range in own time at the middle of the integration. The carrier loops see the carrier step as a
+frequency offset of the replica, which the carrier rate takes up, and a change of the step as a
+frequency step.
+
 Held range
 ----------
 
-In a valid slot whose frame index is 79 mod 80, and after which the peer is locked, the unit stores the
-updated delay in ``held_range`` and the frame index mod 1024 in ``held_tag``.
+In a valid slot whose frame index is 79 mod 80, and after which the peer is locked, the unit stores R
+of the slot in ``held_range`` and the frame index mod 1024 in ``held_tag``. The slot's measurement
+record still carries the held range and tag from before this update. So the record of the slot in
+frame 80k + 79, in which a peer's entry that started in frame 80k is completed, carries the range held
+in frame 80k - 1, which is the frame that the entry's tag names.
 
 Measurement record
 ------------------
@@ -360,11 +390,11 @@ Every tracked slot whose update starts gives one record, valid while ``meas_vali
    * - ``meas_peer``, ``meas_frame``, ``meas_slot_time``
      - Peer, ``cur_frame`` and ``slot_count[31:0]`` of the slot.
    * - ``meas_code_range``
-     - delay after the update, unsigned 16.16 chips (bits 31:30 are 0).
+     - R of the delay after the update, unsigned 16.16 chips (bits 31:30 are 0).
    * - ``meas_carr_range``
      - phase after the update, 16.16 cycles.
    * - ``meas_held_range``, ``meas_held_tag``
-     - ``held_range`` (bits 31:30 are 0) and ``held_tag`` after the update.
+     - ``held_range`` (bits 31:30 are 0) and ``held_tag`` from before the update.
    * - ``meas_locked``
      - ``locked`` after the update.
    * - ``meas_invalid``
