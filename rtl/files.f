@@ -2,6 +2,7 @@ rtl/helmsman_pkg.sv
 rtl/clock_gate.sv
 rtl/clock_mux.sv
 rtl/sync_cell.sv
+rtl/reset_mux.sv
 rtl/reset_sync.sv
 rtl/sram_fence.sv
 rtl/sram_sp_64x64.sv

@@ -205,7 +205,12 @@ module helmsman_core
     end
   end
 
-  assign rst_datapath_n = test_mode ? rst_n_pad : rst_datapath_q;
+  reset_mux u_datapath_reset_mux (
+    .rst0_n    (rst_datapath_q),
+    .rst1_n    (rst_n_pad),
+    .select    (test_mode),
+    .rst_out_n (rst_datapath_n)
+  );
 
   // Frame adjustment: a host write wins a tie, and the front end ignores either request while
   // one is pending, so the filter learns here whether its request was taken

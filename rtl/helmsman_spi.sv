@@ -81,8 +81,16 @@ module helmsman_spi
   // Reset the shift logic while spi_cs_n is high, so the falling edge of spi_cs_n releases it
   // Scan needs the SPI flops out of reset while shifting, so test_mode leaves only the pad reset.
   logic transfer_rst_n;
+  logic select_rst_n;
 
-  assign transfer_rst_n = test_mode ? rst_n_pad : (rst_n_pad & ~spi_cs_n);
+  assign select_rst_n = rst_n_pad & ~spi_cs_n;
+
+  reset_mux u_transfer_reset_mux (
+    .rst0_n    (select_rst_n),
+    .rst1_n    (rst_n_pad),
+    .select    (test_mode),
+    .rst_out_n (transfer_rst_n)
+  );
 
   logic write_toggle;
   logic [6:0] write_addr;

@@ -18,6 +18,11 @@ module reset_sync (
   );
 
   // Scan shifts through the synchronizer, so test_mode takes the pad reset straight
-  assign rst_out_n = test_mode ? rst_n : released;
+  reset_mux u_bypass (
+    .rst0_n    (released),
+    .rst1_n    (rst_n),
+    .select    (test_mode),
+    .rst_out_n (rst_out_n)
+  );
 
 endmodule
