@@ -89,7 +89,7 @@ The time base runs in ``clk_sample`` and counts every sample. It contains four c
      - 0 to ``frame_slots`` - 1 within the frame
    * - ``frame_index``
      - 16 bits
-     - counts frames and wraps
+     - counts frames, 0 to 61,439, and wraps to 0 (a multiple of 80 and of 1,024, so the message period and the frame tags run on across the wrap)
    * - ``sample_count``
      - 48 bits
      - counts every sample since the sample-domain reset and is never adjusted

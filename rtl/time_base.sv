@@ -135,6 +135,13 @@ module time_base
   assign frame_end = slot_end && last_slot;
   assign frame_start = restart || (running && frame_end);
 
+  // Frame wrap
+  // The frame index wraps at 61,440, a multiple of 80 and of 1024, so that the message period
+  // and the frame tags run on across the wrap.
+  logic frame_last;
+
+  assign frame_last = frame == 16'd61439;
+
   // Position counters
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,7 +166,7 @@ module time_base
         index <= '0;
         if (last_slot) begin
           slot <= '0;
-          frame <= frame + 1'b1;
+          frame <= frame_last ? '0 : frame + 1'b1;
         end else begin
           slot <= slot + 1'b1;
         end

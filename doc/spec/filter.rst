@@ -453,8 +453,8 @@ with *s* = 0 after a datapath reset. The whole burst uses the new *s*.
 
 So bit *b* of a message loaded at the start of a frame with index mod 80 = 0 goes out in the
 own slot of frame start + *b*, and for own slot 0 one frame later. A load in the same cycle as
-a swap waits for the next period. When the frame index wraps from 65,535 to 0, the period in
-progress ends after 16 frames.
+a swap waits for the next period. The frame index wraps from 61,439 to 0, a multiple of 80, so
+the periods run on across the wrap.
 
 FIFO and release
 ~~~~~~~~~~~~~~~~

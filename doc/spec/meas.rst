@@ -289,8 +289,8 @@ The loaded message is made as follows.
 
 No record is kept when the addressee is not tracked, not locked or invalid in that frame, and when its record comes after
 the load. No addressee is chosen when no peer other than the node itself is enabled, and when no frame with index mod 80 =
-78 has started since the last load. That happens after every reset and once at each wrap of the 16-bit frame index,
-because 65,536 is not a multiple of 80 (frames 65,520 and 0 both load). A message addressed to the sender's own peer number
+78 has started since the last load. That happens after every reset. The frame index wraps from 61,439 to 0, a
+multiple of 80 and of 1,024, so the loads and tags run on across the wrap. A message addressed to the sender's own peer number
 is taken by no receiver. The scan and the kept record advance as usual while ``cfg_host_msg`` = 1.
 
 Reset
