@@ -1,6 +1,7 @@
 # Helmsman-TWTT implementation flow
 
 include tools/tools.mk
+include scripts/checks.mk
 
 FLOW := build/flow
 STAMPS := $(FLOW)/stamps
@@ -19,7 +20,7 @@ PDN_DB := $(FLOW)/pdn/helmsman_chip.odb
 PLACE_DB := $(FLOW)/place/helmsman_chip.odb
 PLACE_DEF := $(FLOW)/place/helmsman_chip.def
 
-.PHONY: all synth floorplan place cts timing timing-cts early equivalence check-floorplan test-check-floorplan image clean FORCE
+.PHONY: all synth floorplan place cts clock-report route eco fill gds layout timing timing-cts early equivalence check-floorplan test-check-floorplan image clean bench ci FORCE
 all: place timing check-floorplan
 
 # Refresh a stamp only when the sums of its inputs change
@@ -66,17 +67,79 @@ $(PLACE_DB) $(PLACE_DEF): $(STAMPS)/place.sums
 	$(call run_stage,place,FLOW_BUILD=$(FLOW) $(PNR_RUN) flow/place.tcl)
 place: $(PLACE_DB)
 
-# Clock tree, a first cut
+# Clock trees with the functional repairs, then hold in the test modes, once more after the functional setup
 CTS_DB := $(FLOW)/cts/helmsman_chip.odb
+HOLD_DB := $(FLOW)/hold/helmsman_chip.odb
+ROUTE_DB := $(FLOW)/route/helmsman_chip.odb
+ECO_DB := $(FLOW)/eco/helmsman_chip.odb
 $(STAMPS)/cts.sums: $(PLACE_DB) $(FLOW_COMMON) flow/cts.tcl $(SDC_FILES) FORCE
 	$(stamp)
 $(CTS_DB): $(STAMPS)/cts.sums
 	$(call run_stage,cts,FLOW_BUILD=$(FLOW) $(PNR_RUN) flow/cts.tcl)
-cts: $(CTS_DB)
-$(FLOW)/timing/cts_%.txt: $(CTS_DB) $(FLOW_COMMON) flow/timing.tcl $(SDC_FILES)
-	$(call run_stage,timing_cts_$*,FLOW_BUILD=$(FLOW) FLOW_STAGE=cts FLOW_MODE=$* $(PNR_RUN) flow/timing.tcl)
+$(STAMPS)/hold.sums: $(CTS_DB) $(FLOW_COMMON) flow/hold.tcl $(SDC_FILES) FORCE
+	$(stamp)
+$(HOLD_DB): $(STAMPS)/hold.sums
+	$(call run_stage,hold_capture,FLOW_BUILD=$(FLOW) FLOW_FROM=cts FLOW_MODE=capture $(PNR_RUN) flow/hold.tcl)
+	$(call run_stage,hold_shift,FLOW_BUILD=$(FLOW) FLOW_FROM=hold FLOW_MODE=shift $(PNR_RUN) flow/hold.tcl)
+	$(call run_stage,hold_func,FLOW_BUILD=$(FLOW) FLOW_FROM=hold FLOW_MODE=func $(PNR_RUN) flow/hold.tcl)
+	$(call run_stage,hold_capture_again,FLOW_BUILD=$(FLOW) FLOW_FROM=hold FLOW_MODE=capture $(PNR_RUN) flow/hold.tcl)
+	$(call run_stage,hold_shift_again,FLOW_BUILD=$(FLOW) FLOW_FROM=hold FLOW_MODE=shift $(PNR_RUN) flow/hold.tcl)
+cts: $(HOLD_DB)
+$(FLOW)/timing/hold_%.txt: $(HOLD_DB) $(FLOW_COMMON) flow/timing.tcl $(SDC_FILES)
+	$(call run_stage,timing_hold_$*,FLOW_BUILD=$(FLOW) FLOW_STAGE=hold FLOW_MODE=$* $(PNR_RUN) flow/timing.tcl)
 	@cat $@
-timing-cts: $(foreach mode,$(MODES),$(FLOW)/timing/cts_$(mode).txt)
+timing-cts: $(foreach mode,$(MODES),$(FLOW)/timing/hold_$(mode).txt)
+
+# Skew and insertion delay of each clock on the routed layout
+$(FLOW)/eco/clock_report.txt: $(ECO_DB) scripts/clock_report.tcl
+	$(call run_stage,clock_report,CLOCK_STAGE=eco FLOW_BUILD=$(FLOW) $(PNR_RUN) scripts/clock_report.tcl)
+	@sed -n '/^clock_report: eco/,$$p' $(FLOW)/logs/clock_report.log | grep -v "^wrote\|^\[INFO" > $@
+	@grep "^clock_report" $@
+clock-report: $(FLOW)/eco/clock_report.txt
+
+# Spares, macro pin diodes, global and detailed routing, with decap and fill ahead of the detailed route
+$(STAMPS)/route.sums: $(HOLD_DB) $(FLOW_COMMON) flow/route.tcl $(SDC_FILES) FORCE
+	$(stamp)
+$(ROUTE_DB): $(STAMPS)/route.sums
+	$(call run_stage,route,FLOW_BUILD=$(FLOW) $(PNR_RUN) flow/route.tcl)
+	@grep -E "^route:|GRT-9010|overflow|Total wire|violations" $(FLOW)/logs/route.log | tail -12
+route: $(ROUTE_DB)
+
+# Last repairs on the routed layout
+$(STAMPS)/eco.sums: $(ROUTE_DB) $(FLOW_COMMON) flow/eco.tcl $(SDC_FILES) FORCE
+	$(stamp)
+$(ECO_DB): $(STAMPS)/eco.sums
+	$(call run_stage,eco,FLOW_BUILD=$(FLOW) $(PNR_RUN) flow/eco.tcl)
+	@grep -E "^eco:" $(FLOW)/logs/eco.log
+eco: $(ECO_DB)
+
+# Metal fill over the whole die
+FILL_DB := $(FLOW)/fill/helmsman_chip.odb
+$(STAMPS)/fill.sums: $(ECO_DB) $(FLOW_COMMON) flow/fill.tcl FORCE
+	$(stamp)
+$(FILL_DB): $(STAMPS)/fill.sums
+	$(call run_stage,fill,FLOW_BUILD=$(FLOW) $(PNR_RUN) flow/fill.tcl)
+	@grep -E "^fill:" $(FLOW)/logs/fill.log
+fill: $(FILL_DB)
+
+# Final DEF and GDS: cells, pads, bond pads and SRAMs merged by KLayout, then the kit's seal ring round the die
+FINAL_DEF := $(FLOW)/final/helmsman_chip.def
+FINAL_GDS := $(FLOW)/final/helmsman_chip.gds
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DIE_SIDE = $(shell echo 'source flow/config.tcl; puts $$die_side' | tclsh)
+$(FINAL_GDS): $(FILL_DB) flow/gds.py
+	@mkdir -p $(FLOW)/final
+	cp $(FLOW)/fill/helmsman_chip.def $(FINAL_DEF)
+	$(call run_stage,gds_merge,klayout -b -r flow/gds.py -rd source=$(FINAL_DEF) -rd target=$(FLOW)/final/helmsman_chip_merged.gds)
+	$(call run_stage,gds_seal,PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd input=$(FLOW)/final/helmsman_chip_merged.gds -rd output=$@)
+	@grep "^gds:" $(FLOW)/logs/gds_merge.log
+gds: $(FINAL_GDS)
+
+# Picture of the routed chip
+$(FLOW)/final/helmsman_chip.png: $(FINAL_GDS)
+	LAYOUT_DEF=$(FLOW)/eco/helmsman_chip.def LAYOUT_IMAGE=$@ $(VIEW_RUN) scripts/layout_image.tcl
+layout: $(FINAL_GDS) $(FLOW)/final/helmsman_chip.png $(FLOW)/eco/clock_report.txt
 
 # Placed timing in each mode, at the slow corner
 $(FLOW)/timing/place_%.txt: $(PLACE_DB) $(FLOW_COMMON) flow/timing.tcl $(SDC_FILES)
@@ -86,7 +149,7 @@ timing: $(foreach mode,$(MODES),$(FLOW)/timing/place_$(mode).txt)
 
 # Constraints and taps on the placed design
 early: $(PLACE_DEF)
-	$(SIGNOFF) run signoff/helmsman.toml --early $(PLACE_DEF)
+	$(SIGNOFF) run signoff/helmsman.toml --early $(PLACE_DEF) --out build/signoff/early
 
 # Equivalence of the placed netlist with the RTL
 $(STAMPS)/equivalence.sums: $(PLACE_DB) $(RTL_LIST) $(RTL_FILES) $(EQ_FILES) FORCE
@@ -117,3 +180,19 @@ image: $(PLACE_DEF)
 
 clean:
 	rm -rf $(FLOW)
+
+# Sign-off command: the bench and design checks on the RTL
+bench:
+	$(SIGNOFF) run signoff/helmsman.toml --only lock,design,bench --out build/signoff/bench
+
+# Continuous integration: bench, flow through placement, equivalence, constraints and floorplan
+ci: bench check-model place timing equivalence early check-floorplan test-check-floorplan
+
+# The reference model checked against itself
+check-model:
+	@mkdir -p build/model
+	verilator --binary --timing -j $(FLOW_THREADS) -Wno-fatal -Wno-lint -Wno-style --assert --top-module helmsman_model_tb \
+	  -Mdir build/model/obj rtl/helmsman_pkg.sv tb/helmsman_model_pkg.sv tb/spi_host.sv tb/adc_source.sv tb/dac_monitor.sv \
+	  tb/helmsman_model_tb.sv > build/model/build.log 2>&1 || { tail -20 build/model/build.log; exit 1; }
+	build/model/obj/Vhelmsman_model_tb | tee build/model/run.log | grep -v "^-"
+	@tail -1 build/model/run.log | grep -q "BENCH PASS" || grep -q "^BENCH PASS" build/model/run.log

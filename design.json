@@ -87,7 +87,13 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=smoke",
-   "+test=workload"
+   "+test=resets +seed=1",
+   "+test=bist",
+   "+test=ring",
+   "+test=workload",
+   "+test=track",
+   "+test=twoway",
+   "+test=frame"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner with 5% OCV and 0.22 ns
+setup uncertainty, in ``func``, from the flow's own timer unless the row says sign-off. Hold is the
+worst hold slack at that stage with ideal clocks before the tree. The record of each run gives the
+paths, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells, utilization
+     - Record
+   * - R01
+     - 01ed8e3
+     - synthesis
+     - -1.433 (estimate)
+     - -490
+     - n/a
+     - n/a
+     - n/a
+     - 41,600 at 32 lags
+     - r01_lag_count.rst
+   * - R02
+     - 01ed8e3
+     - placement, global route
+     - +0.332
+     - 0
+     - -6.1 (DAC pads)
+     - 0
+     - n/a
+     - 47,354, 63.7%
+     - r02_first_placement.rst
+   * - R03
+     - 6be7ca7
+     - placement
+     - +0.604
+     - 0
+     - -6.1 (DAC pads)
+     - not run
+     - n/a
+     - 41,600, 51.4%
+     - r03_outline.rst

@@ -1,0 +1,1475 @@
+// Helmsman top-level testbench
+
+`timescale 1ns / 1ps
+
+module helmsman_tb;
+
+  import helmsman_pkg::*;
+  import helmsman_model_pkg::*;
+
+  // Run options
+  string test_name;
+  int seed;
+  real core_period;
+  random_source random;
+  int errors;
+  int checks;
+
+  // Pins
+  logic clk_core;
+  logic adc_clk;
+  logic rst_n;
+  logic pps_in;
+  logic test_mode;
+  logic scan_en;
+  logic bist_mode;
+  logic [3:0] scan_in;
+  wire [5:0] adc_data;
+  wire dac_clk;
+  wire [9:0] dac_data;
+  wire spi_sclk;
+  wire spi_cs_n;
+  wire spi_mosi;
+  wire spi_miso;
+  wire sts_irq;
+  wire sts_tx_en;
+  wire [3:0] scan_out;
+
+  helmsman_chip dut (
+    .clk_core (clk_core),
+    .rst_n    (rst_n),
+    .adc_clk  (adc_clk),
+    .adc_data (adc_data),
+    .dac_clk  (dac_clk),
+    .dac_data (dac_data),
+    .spi_sclk (spi_sclk),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso),
+    .pps_in   (pps_in),
+    .sts_irq  (sts_irq),
+    .sts_tx_en(sts_tx_en),
+    .test_mode(test_mode),
+    .scan_en  (scan_en),
+    .bist_mode(bist_mode),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+  spi_host host (
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso)
+  );
+
+  adc_source adc (
+    .adc_clk (adc_clk),
+    .adc_data(adc_data)
+  );
+
+  logic bist_view;
+
+  dac_monitor dac (
+    .dac_clk       (dac_clk),
+    .dac_data      (dac_data),
+    .sts_tx_en     (sts_tx_en),
+    .bist_mode_view(bist_view)
+  );
+
+  // Clocks with random phases
+
+  real adc_phase;
+  real core_phase;
+
+  // rst_n starts high so that a two-state simulator sees a falling edge at every asynchronous
+  // reset once the synchronizers have filled. A four-state simulator shows unknown outputs at
+  // time zero and then asserts it at once, so that no assertion sees an unreset chip.
+  initial begin
+    #0.001;
+    if ($isunknown(sts_irq) || $isunknown(spi_miso) || $isunknown(dac_data))
+      rst_n = 0;
+  end
+
+  initial begin
+    $timeformat(-9, 1, " ns", 14);
+    clk_core = 0;
+    adc_clk = 0;
+    rst_n = 1;
+    pps_in = 0;
+    test_mode = 0;
+    scan_en = 0;
+    bist_mode = 0;
+    scan_in = '0;
+    bist_view = 0;
+    errors = 0;
+    checks = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "smoke";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 7.299;
+    random = new(longint'(seed) * 1000 + longint'(test_name.len()));
+    adc_phase = 1.0 + 20.0 * random.uniform();
+    core_phase = 1.0 + 5.0 * random.uniform();
+    adc.reseed(longint'(seed));
+    dac.edge_time = adc_phase;
+    dac.edge_sample = 1;
+    $display("bench: test %s seed %0d core period %0.3f ns, adc phase %0.2f ns", test_name, seed, core_period, adc_phase);
+  end
+
+  initial begin
+    #(core_phase);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #(adc_phase);
+    forever begin
+      adc_clk = 1;
+      #(SAMPLE_PERIOD_NS / 2.0);
+      adc_clk = 0;
+      #(SAMPLE_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Bench sample of the latest adc_clk rising edge
+  function automatic longint now_sample();
+    return longint'($floor(($realtime - adc_phase) / SAMPLE_PERIOD_NS)) + 1;
+  endfunction
+
+  // Checks
+
+  task automatic check(input bit condition, input string message);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("%t check failed: %s", $realtime, message);
+    end
+  endtask
+
+  task automatic finish();
+    $display("bench: %0d checks, %0d failed, %0d dac bursts (%0d errors)", checks, errors, dac.bursts,
+             dac.errors + dac.idle_errors);
+    if (errors == 0 && dac.errors == 0 && dac.idle_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Watchdog in simulated time
+  real watchdog_ns = 20.0e6;
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns)
+      #(1.0e5);
+    $display("%t watchdog: test %s did not finish", $realtime, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Register access
+
+  task automatic write_register(input logic [6:0] address, input logic [31:0] data);
+    host.write(address, data);
+  endtask
+
+  task automatic read_register(input logic [6:0] address, output logic [31:0] data);
+    host.read(address, data);
+  endtask
+
+  task automatic expect_register(input logic [6:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                                 input string name);
+    logic [31:0] data;
+    host.read(address, data);
+    check((data & mask) == (expected & mask), $sformatf("%s reads %h, expected %h under mask %h", name, data, expected, mask));
+  endtask
+
+  task automatic wait_samples(input longint count);
+    repeat (count) @(posedge adc_clk);
+  endtask
+
+  task automatic wait_until_sample(input longint sample);
+    while (now_sample() < sample)
+      @(posedge adc_clk);
+  endtask
+
+  // Chip configuration
+
+  int slot_len;
+  int int_len;
+  int frame_slots;
+  int own_slot;
+  int own_code;
+  int node_id;
+  logic [63:0] peer_enable;
+  logic [31:0] carr_freq;
+  logic [31:0] ctrl;
+
+  function automatic int frame_len();
+    return slot_len * frame_slots;
+  endfunction
+
+  task automatic chip_reset(input real length_ns);
+    rst_n = 0;
+    #(length_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic write_ctrl(input logic [31:0] value);
+    ctrl = value;
+    write_register(REG_CTRL, value);
+  endtask
+
+  // Program the frame, node and peers with the chip disabled
+  task automatic configure(input int slots, input int slot_samples, input int integrated, input int own, input int code,
+                           input int node, input logic [63:0] peers, input logic [31:0] carrier);
+    slot_len = slot_samples;
+    int_len = integrated;
+    frame_slots = slots;
+    own_slot = own;
+    own_code = code;
+    node_id = node;
+    peer_enable = peers;
+    carr_freq = carrier;
+    write_register(REG_SLOT, {2'b00, 14'(integrated), 2'b00, 14'(slot_samples)});
+    write_register(REG_FRAME, 32'(slots));
+    write_register(REG_NODE, {10'h0, 6'(code), 1'b0, 7'(own), 2'b00, 6'(node)});
+    write_register(REG_PEER_EN_LO, peers[31:0]);
+    write_register(REG_PEER_EN_HI, peers[63:32]);
+    write_register(REG_CARR_FREQ, carrier);
+    dac.set_code(code);
+    dac.carr_freq = carrier;
+    dac.code_freq = CODE_FREQ_NOMINAL;
+    dac.int_len = integrated;
+  endtask
+
+  // Time base: bench sample of sample_count zero and of frame 0
+
+  // The PPS register holds the count of the sample captured this many rising edges after
+  // the first edge that sees pps_in high.
+  localparam int PPS_LATENCY = 2;
+
+  // The DAC takes transmit sample k this many sample periods after received sample k is captured
+  localparam int TX_DAC_LATENCY = 3;
+
+  longint count_base;
+  longint frame_zero;
+  longint pps_sample;
+
+  // Pulse pps_in a few ns after a rising edge and return that edge's bench sample
+  task automatic pulse_pps(output longint edge_sample);
+    @(posedge adc_clk);
+    #5.0;
+    edge_sample = now_sample();
+    pps_in = 1;
+    #200.0;
+    pps_in = 0;
+  endtask
+
+  task automatic read_pps(output longint count);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_register(REG_PPS_LO, low);
+    read_register(REG_PPS_HI, high);
+    count = {high[15:0], low};
+  endtask
+
+  task automatic read_time(output longint count);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_register(REG_TIME_LO, low);
+    read_register(REG_TIME_HI, high);
+    count = {high[15:0], low};
+  endtask
+
+  // Relate sample_count to bench samples through a PPS stamp
+  task automatic measure_count_base();
+    longint count;
+    pulse_pps(pps_sample);
+    #500.0;
+    read_pps(count);
+    count_base = pps_sample + 1 + PPS_LATENCY - count;
+  endtask
+
+  function automatic longint bench_of_count(longint count);
+    return count + count_base;
+  endfunction
+
+  // Enable the time base and find frame 0 in bench samples
+  task automatic start_time_base(input logic [31:0] control);
+    longint enable_sample;
+    longint slot_start;
+    longint count;
+    write_ctrl(control | 32'h1);
+    enable_sample = now_sample();
+    measure_count_base();
+    read_time(count);
+    slot_start = bench_of_count(count);
+    frame_zero = slot_start - longint'(slot_len) * longint'($floor(real'(slot_start - enable_sample) / real'(slot_len) + 0.5));
+    $display("%t bench: frame 0 at bench sample %0d, count base %0d", $realtime, frame_zero, count_base);
+  endtask
+
+  // DUT frame and slot of a bench sample
+  function automatic int frame_of(longint sample);
+    return int'((sample - frame_zero) / longint'(frame_len()));
+  endfunction
+
+  // A frame adjustment moves every later frame
+  int adjust_frame = 1 << 30;
+  int adjust_samples = 0;
+
+  function automatic longint slot_start_of(int frame, int slot);
+    return frame_zero + longint'(frame) * longint'(frame_len()) + longint'(slot * slot_len)
+           + (frame > adjust_frame ? longint'(adjust_samples) : 0);
+  endfunction
+
+  // Ring readout
+
+  typedef struct {
+    logic [31:0] word [4];
+    longint read_sample;
+  } ring_entry_t;
+
+  ring_entry_t entries[$];
+
+  function automatic int entry_peer(ring_entry_t entry);
+    return int'(entry.word[0][31:26]);
+  endfunction
+
+  function automatic bit entry_kind(ring_entry_t entry);
+    return entry.word[0][25];
+  endfunction
+
+  function automatic bit entry_locked(ring_entry_t entry);
+    return entry.word[0][24];
+  endfunction
+
+  function automatic bit entry_invalid(ring_entry_t entry);
+    return entry.word[0][23];
+  endfunction
+
+  function automatic bit entry_message(ring_entry_t entry);
+    return entry.word[0][22];
+  endfunction
+
+  function automatic int entry_frame(ring_entry_t entry);
+    return int'(entry.word[0][15:0]);
+  endfunction
+
+  task automatic read_entry(output ring_entry_t entry);
+    entry.read_sample = now_sample();
+    for (int k = 0; k < 4; k++)
+      read_register(7'(REG_RING_DATA0 + k), entry.word[k]);
+  endtask
+
+  // Read the entries that are unread now into the queue
+  task automatic drain_ring(input int limit = 1000);
+    logic [31:0] pointers;
+    ring_entry_t entry;
+    int count;
+    read_register(REG_RING_PTR, pointers);
+    if (pointers[16])
+      return;
+    count = int'(8'(pointers[15:8] - pointers[7:0]));
+    if (count == 0)
+      count = 256;
+    if (count > limit)
+      count = limit;
+    repeat (count) begin
+      read_entry(entry);
+      entries.push_back(entry);
+    end
+  endtask
+
+  // Background reader: words 0, 2 and 3 of every entry, or word 2 only for two-way entries and
+  // held frames where entries come faster
+  bit reader_on = 0;
+  bit reader_ranges = 1;
+
+  task automatic ring_reader();
+    ring_entry_t entry;
+    while (reader_on) begin
+      entry.read_sample = now_sample();
+      read_register(REG_RING_DATA0, entry.word[0]);
+      if (entry.word[0] == 0) begin
+        #2000.0;
+        continue;
+      end
+      entry.word[1] = 0;
+      entry.word[2] = 0;
+      if (reader_ranges || entry_kind(entry) || entry_frame(entry) % 80 == 79)
+        read_register(REG_RING_DATA2, entry.word[2]);
+      read_register(REG_RING_DATA3, entry.word[3]);
+      entries.push_back(entry);
+    end
+  endtask
+
+  task automatic start_reader();
+    reader_on = 1;
+    fork
+      ring_reader();
+    join_none
+  endtask
+
+  task automatic stop_reader();
+    reader_on = 0;
+    #8000.0;
+  endtask
+
+  function automatic string entry_text(ring_entry_t entry);
+    return $sformatf("peer %0d kind %0d locked %0d invalid %0d msg %0d frame %0d count %h words %h %h", entry_peer(entry),
+                     entry_kind(entry), entry_locked(entry), entry_invalid(entry), entry_message(entry),
+                     entry_frame(entry), entry.word[1], entry.word[2], entry.word[3]);
+  endfunction
+
+  // Peers
+
+  peer_signal peers[64];
+
+  // A peer at a code delay and carrier offset; the carrier phase is set against the receive
+  // carrier NCO, which starts from zero at sample_count 0 and runs at CARR_FREQ.
+  function automatic peer_signal add_peer(int peer, real delay_chips, real carrier_offset, real amplitude,
+                                          real relative_phase = -1.0);
+    peer_signal signal;
+    signal = new(peer, peer);
+    signal.frame_start = real'(frame_zero);
+    signal.slot_len = slot_len;
+    signal.int_len = int_len;
+    signal.frame_slots = frame_slots;
+    signal.slot = peer;
+    signal.code_rate = real'(CODE_FREQ_NOMINAL) / TWO_POW_32;
+    signal.delay_samples = delay_chips / signal.code_rate;
+    signal.carrier_freq = real'(carr_freq) / TWO_POW_32 + carrier_offset;
+    if (relative_phase < 0.0)
+      relative_phase = random.uniform();
+    signal.carrier_phase = relative_phase - signal.carrier_freq * real'(count_base);
+    signal.amplitude = amplitude;
+    peers[peer] = signal;
+    adc.add_peer(signal);
+    return signal;
+  endfunction
+
+  // Phase of a peer's carrier at a bench sample, in cycles
+  function automatic real carrier_at(int peer, longint sample);
+    return peers[peer].carrier_phase + peers[peer].carrier_freq * real'(sample);
+  endfunction
+
+  // Loop gain field: gain = (8 + m) x 2^-(s + base)
+  function automatic logic [6:0] gain_field(real gain, int base);
+    int mantissa;
+    for (int shift = 0; shift < 16; shift++) begin
+      mantissa = int'($floor(gain * (2.0 ** (shift + base)) + 0.5)) - 8;
+      if (mantissa >= 0 && mantissa <= 7)
+        return {4'(shift), 3'(mantissa)};
+    end
+    return 7'h7F;
+  endfunction
+
+  // Loop gains for the slot and frame in use. Each is a share of the correction that would
+  // remove the error in one update: code and carrier phase 1/2, rates 1/10, frequency loop 1/2.
+  function automatic logic [31:0] loop_gain_value();
+    real samples;
+    real full_code_rate;
+    real full_carrier_rate;
+    real full_frequency;
+    int fll_shift;
+    samples = real'(frame_len());
+    full_code_rate = 65536.0 / samples;
+    full_carrier_rate = 16384.0 / samples;
+    full_frequency = 32768.0 / real'(int_len);
+    fll_shift = 7 - int'($floor($ln(full_frequency / 2.0) / $ln(2.0) + 0.5));
+    if (fll_shift < 0)
+      fll_shift = 0;
+    return {4'(fll_shift), gain_field(0.1 * full_carrier_rate, 1), gain_field(0.5 / 4.0, 5),
+            gain_field(0.1 * full_code_rate, 0), gain_field(0.5, 3)};
+  endfunction
+
+  function automatic logic [31:0] acq_value(int threshold, int search_steps);
+    return {4'd4, 4'd4, 8'(search_steps), 16'(threshold)};
+  endfunction
+
+  // Threshold at about 40% of a clean peak
+  task automatic configure_tracking(input int search_steps, input real amplitude = 9.0);
+    int threshold;
+    threshold = int'(0.4 * amplitude * 2.2 * real'(int_len) / 64.0);
+    write_register(REG_LOOP_GAIN, loop_gain_value());
+    write_register(REG_ACQ, acq_value(threshold, search_steps));
+  endtask
+
+  // Expected code pseudorange of a peer in one of its slots, in chips
+  function automatic real expected_code_range(int peer, int frame);
+    return (peers[peer].burst_start(frame) - real'(slot_start_of(frame, peers[peer].slot))) * peers[peer].code_rate;
+  endfunction
+
+  // Code pseudorange tolerance in chips. The early-late pair sits half a chip either side of the
+  // peak, and every burst restarts the code, so the partial correlation of the same 49 chips biases
+  // the discriminator by up to about 0.1 chip for a given delay; the limit stays below one sample.
+  real code_tolerance = 0.2;
+
+  // Carrier pseudorange tolerance in cycles. The 3-bit wipe-off table quantizes the phase to 45
+  // degree sectors, so a Costas loop settles up to 22.5 degrees from the true phase.
+  real carrier_tolerance = 0.1;
+
+  function automatic real code_range_error(ring_entry_t entry);
+    return wrapped_error(fixed_16_16(entry.word[2]), expected_code_range(entry_peer(entry), entry_frame(entry)), 16384.0);
+  endfunction
+
+  // Carrier pseudorange error against the model, modulo half a cycle (Costas ambiguity)
+  function automatic real carrier_range_error(ring_entry_t entry, input real modulus = 0.5);
+    longint start;
+    start = slot_start_of(entry_frame(entry), entry_peer(entry));
+    return wrapped_error(fixed_16_16(entry.word[3]), carrier_at(entry_peer(entry), start), modulus);
+  endfunction
+
+  // Transmit burst start against the own slot start, in sample periods
+  task automatic measure_tx_delay(output longint delay);
+    longint count;
+    int seen;
+    measure_count_base();
+    @(posedge sts_tx_en);
+    seen = dac.bursts;
+    read_time(count);
+    wait (dac.bursts > seen);
+    delay = dac.burst_starts[dac.burst_starts.size() - 1] - bench_of_count(count);
+  endtask
+
+  // SPI output stays low outside a read
+  int miso_errors = 0;
+  bit miso_watch = 0;
+
+  always @(posedge adc_clk) begin
+    if (miso_watch && rst_n && !host.reading && spi_miso !== 1'b0) begin
+      if (miso_errors < 3)
+        $display("%t spi_miso is %b outside a read", $realtime, spi_miso);
+      miso_errors++;
+    end
+  end
+
+  // Reset values and read-write fields
+  typedef struct {
+    logic [6:0] address;
+    logic [31:0] mask;
+    logic [31:0] value;
+    string name;
+  } register_t;
+
+  register_t reset_values[$] = '{
+    '{REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID"},
+    '{REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL"},
+    '{REG_STATUS, 32'hFFFF_FFFB, 32'h0, "STATUS"},
+    '{REG_NODE, 32'hFFFF_FFFF, 32'h0, "NODE"},
+    '{REG_SLOT, 32'hFFFF_FFFF, 32'h2400_2710, "SLOT"},
+    '{REG_FRAME, 32'hFFFF_FFFF, 32'd80, "FRAME"},
+    '{REG_PEER_EN_LO, 32'hFFFF_FFFF, 32'h0, "PEER_EN low"},
+    '{REG_PEER_EN_HI, 32'hFFFF_FFFF, 32'h0, "PEER_EN high"},
+    '{REG_CODE_FREQ, 32'hFFFF_FFFF, CODE_FREQ_NOMINAL, "CODE_FREQ"},
+    '{REG_CARR_FREQ, 32'hFFFF_FFFF, 32'h0, "CARR_FREQ"},
+    '{REG_RING_PTR, 32'h0001_FFFF, 32'h0001_0000, "RING_PTR"},
+    '{REG_BIST, 32'hFFFF_FFFF, 32'h0, "BIST"},
+    '{REG_IRQ_EN, 32'hFFFF_FFFF, 32'h0, "IRQ_EN"}
+  };
+
+  register_t read_write[$] = '{
+    '{REG_NODE, 32'h003F_7F3F, 32'h0, "NODE"},
+    '{REG_SLOT, 32'h3FFF_3FFF, 32'h0, "SLOT"},
+    '{REG_FRAME, 32'h0000_007F, 32'h0, "FRAME"},
+    '{REG_FRAME_ADJ, 32'h0000_00FF, 32'h0, "FRAME_ADJ"},
+    '{REG_PEER_EN_LO, 32'hFFFF_FFFF, 32'h0, "PEER_EN low"},
+    '{REG_PEER_EN_HI, 32'hFFFF_FFFF, 32'h0, "PEER_EN high"},
+    '{REG_CODE_FREQ, 32'hFFFF_FFFF, 32'h0, "CODE_FREQ"},
+    '{REG_CARR_FREQ, 32'hFFFF_FFFF, 32'h0, "CARR_FREQ"},
+    '{REG_TX_MSG_LO, 32'hFFFF_FFFF, 32'h0, "TX_MSG low"},
+    '{REG_TX_MSG_HI, 32'hFFFF_FFFF, 32'h0, "TX_MSG high"},
+    '{REG_IRQ_EN, 32'h0000_07FF, 32'h0, "IRQ_EN"}
+  };
+
+  task automatic check_reset_values(input string when);
+    foreach (reset_values[k])
+      expect_register(reset_values[k].address, reset_values[k].mask, reset_values[k].value,
+                      {reset_values[k].name, " ", when});
+  endtask
+
+  // Random values into every read-write register, read back
+  task automatic scramble_registers(input bit verify);
+    logic [31:0] value;
+    foreach (read_write[k]) begin
+      value = 32'(random.next());
+      write_register(read_write[k].address, value);
+      read_write[k].value = value;
+    end
+    if (verify) begin
+      foreach (read_write[k])
+        expect_register(read_write[k].address, read_write[k].mask, read_write[k].value, {read_write[k].name, " read back"});
+    end
+  endtask
+
+  // Release rst_n and start a write at once
+  task automatic reset_then_write(input real length_ns, input logic [6:0] address, input logic [31:0] value);
+    real lead;
+    rst_n = 0;
+    #(length_ns);
+    lead = host.select_lead;
+    host.select_lead = 25.0;
+    rst_n = 1;
+    #0.5;
+    write_register(address, value);
+    host.select_lead = lead;
+    expect_register(address, 32'hFFFF_FFFF, value, "first write after rst_n");
+  endtask
+
+  // Smoke: registers, SPI rules, PPS, time base and transmit burst
+  task automatic test_smoke();
+    logic [31:0] data;
+    longint first;
+    longint second;
+    longint count;
+    longint first_time;
+    longint delay;
+    watchdog_ns = 2.0e6;
+
+    $display("%t smoke: reset and first transfer", $realtime);
+    reset_then_write(250.0, REG_NODE, 32'h0015_0305);
+    miso_watch = 1;
+    write_register(REG_NODE, 32'h0);
+    check_reset_values("after rst_n");
+
+    $display("%t smoke: read-write fields", $realtime);
+    scramble_registers(1);
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, "ID after a write");
+    expect_register(7'h30, 32'hFFFF_FFFF, 32'h0, "unused address");
+    write_register(REG_CTRL, 32'hC2);
+    expect_register(REG_CTRL, 32'hFF, 32'hC2, "CTRL read back");
+    write_register(REG_CTRL, 32'h0);
+
+    $display("%t smoke: cut transfers", $realtime);
+    write_register(REG_CARR_FREQ, 32'h1234_5678);
+    host.write_cut(REG_CARR_FREQ, 32'hDEAD_BEEF, 39);
+    host.write_cut(REG_CARR_FREQ, 32'hDEAD_BEEF, 12);
+    expect_register(REG_CARR_FREQ, 32'hFFFF_FFFF, 32'h1234_5678, "CARR_FREQ after cut writes");
+
+    $display("%t smoke: reset restores every register", $realtime);
+    reset_then_write(250.0, REG_IRQ_EN, 32'h0000_0100);
+    write_register(REG_IRQ_EN, 32'h0);
+    check_reset_values("after the second rst_n");
+
+    $display("%t smoke: PPS stamp and interrupt", $realtime);
+    write_register(REG_IRQ_EN, 32'h0000_0100);
+    configure(4, 256, 192, 3, 9, 3, 64'h0, 32'h0300_0000);
+    write_ctrl(32'h1);
+    pulse_pps(first);
+    #500.0;
+    read_pps(count);
+    expect_register(REG_STATUS, 32'h100, 32'h100, "STATUS.pps after an edge");
+    check(sts_irq === 1'b1, "sts_irq with STATUS.pps enabled");
+    write_register(REG_STATUS, 32'h100);
+    expect_register(REG_STATUS, 32'h100, 32'h0, "STATUS.pps after clearing");
+    #100.0;
+    check(sts_irq === 1'b0, "sts_irq after clearing STATUS.pps");
+    wait_samples(1000 + random.below(100));
+    pulse_pps(second);
+    #500.0;
+    read_pps(first_time);
+    check(first_time - count == second - first, $sformatf("PPS stamps %0d apart, edges %0d", first_time - count, second - first));
+
+    $display("%t smoke: time base", $realtime);
+    read_time(first_time);
+    for (int k = 0; k < 6; k++) begin
+      wait_samples(random.between(50, 400));
+      read_time(count);
+      check((count - first_time) % slot_len == 0 && count >= first_time,
+            $sformatf("TIME %0d after %0d is not a slot start", count, first_time));
+    end
+    write_ctrl(32'h0);
+
+    $display("%t smoke: transmit burst", $realtime);
+    write_register(REG_CTRL, 32'h0);
+    configure(4, 256, 192, 3, 9, 3, 64'h0, 32'h0300_0000);
+    dac.resume();
+    start_time_base(32'h2);
+    wait_samples(6 * frame_len());
+    check(dac.bursts >= 5, $sformatf("%0d bursts in six frames", dac.bursts));
+    for (int k = 1; k < dac.burst_starts.size(); k++)
+      check(dac.burst_starts[k] - dac.burst_starts[k - 1] == frame_len(),
+            $sformatf("bursts %0d samples apart", dac.burst_starts[k] - dac.burst_starts[k - 1]));
+    measure_tx_delay(delay);
+    $display("%t smoke: transmit burst starts %0d samples after the own slot", $realtime, delay);
+    check(delay == TX_DAC_LATENCY, $sformatf("transmit delay %0d samples, specified %0d", delay, TX_DAC_LATENCY));
+    expect_register(REG_STATUS, 32'h41, 32'h0, "STATUS.time_lost and tx_underrun");
+    dac.pause();
+    write_ctrl(32'h0);
+    check(miso_errors == 0, $sformatf("%0d samples of spi_miso high outside a read", miso_errors));
+  endtask
+
+  // Traffic for the reset runs: three peers, transmitter on
+  task automatic start_traffic(input logic [31:0] control);
+    configure(4, 256, 192, 3, 9, 3, 64'h7, 32'h0100_0000);
+    configure_tracking(2);
+    dac.resume();
+    start_time_base(control);
+    adc.clear_peers();
+    void'(add_peer(0, 9.25, 0.0, 9.0));
+    void'(add_peer(1, 11.50, 0.00002, 9.0));
+    void'(add_peer(2, 13.75, -0.00001, 9.0));
+  endtask
+
+  // Soft reset by SPI: the write lands at a swept phase of the sample clock
+  task automatic soft_reset(input logic [31:0] bits, input real phase_ns);
+    @(posedge adc_clk);
+    #(phase_ns);
+    dac.pause();
+    write_ctrl(ctrl | bits);
+    write_ctrl(ctrl & ~bits);
+    dac.resume();
+  endtask
+
+  // Entries of slots that overlap a window must be marked invalid
+  task automatic check_interrupted_entries(input longint window_start, input longint window_end, input string name);
+    ring_entry_t entry;
+    longint start;
+    while (entries.size() > 0) begin
+      entry = entries.pop_front();
+      if (entry_kind(entry))
+        continue;
+      start = bench_of_count(longint'(entry.word[1]));
+      if (start + int_len > window_start && start <= window_end) begin
+        check(entry_invalid(entry), $sformatf("%s: entry of an interrupted slot is valid: %s", name, entry_text(entry)));
+      end else if (start > window_end + slot_len) begin
+        check(!entry_invalid(entry), $sformatf("%s: entry after the reset is invalid: %s", name, entry_text(entry)));
+      end
+    end
+  endtask
+
+  // Resets alone and together, swept over the clock phases, with the transmit delay after each
+  task automatic test_resets();
+    longint baseline;
+    longint delay;
+    longint count;
+    longint release_sample;
+    longint reset_sample;
+    logic [31:0] data;
+    real phase;
+    int steps;
+    watchdog_ns = 6.0e6;
+    steps = 3;
+
+    $display("%t resets: random start state, rst_n at its minimum", $realtime);
+    chip_reset(250.0);
+    miso_watch = 1;
+    scramble_registers(0);
+    write_ctrl(32'h0);
+    reset_then_write(250.0, REG_IRQ_EN, 32'h0000_0001);
+    write_register(REG_IRQ_EN, 32'h0);
+    check_reset_values("after rst_n from a random state");
+
+    $display("%t resets: baseline transmit delay", $realtime);
+    start_traffic(32'h2);
+    wait_samples(2 * frame_len());
+    measure_tx_delay(baseline);
+    $display("%t resets: transmit burst %0d samples after the own slot start", $realtime, baseline);
+    drain_ring();
+    entries.delete();
+
+    // Sample path reset alone
+    for (int k = 0; k < steps; k++) begin
+      phase = real'(k) * SAMPLE_PERIOD_NS / real'(steps) + 0.37 * random.uniform();
+      $display("%t resets: rst_sample at phase %0.2f ns", $realtime, phase);
+      write_register(REG_STATUS, 32'hFFFF_FFFF);
+      soft_reset(32'h8, phase);
+      release_sample = now_sample();
+      read_time(count);
+      check(count < longint'(2 * slot_len) + (now_sample() - release_sample),
+            $sformatf("sample_count %0d after rst_sample", count));
+      expect_register(REG_STATUS, 32'h1, 32'h1, "STATUS.time_lost after rst_sample");
+      measure_tx_delay(delay);
+      check(delay == baseline, $sformatf("transmit delay %0d after rst_sample, %0d before", delay, baseline));
+    end
+
+    // Datapath reset alone
+    for (int k = 0; k < steps; k++) begin
+      phase = real'(k) * SAMPLE_PERIOD_NS / real'(steps) + 0.37 * random.uniform();
+      $display("%t resets: rst_datapath at phase %0.2f ns", $realtime, phase);
+      drain_ring();
+      entries.delete();
+      write_register(REG_STATUS, 32'hFFFF_FFFF);
+      reset_sample = now_sample();
+      soft_reset(32'h10, phase);
+      release_sample = now_sample();
+      expect_register(REG_STATUS, 32'h1, 32'h1, "STATUS.time_lost after rst_datapath");
+      measure_tx_delay(delay);
+      check(delay == baseline, $sformatf("transmit delay %0d after rst_datapath, %0d before", delay, baseline));
+      wait_samples(frame_len() + slot_len);
+      drain_ring();
+      check_interrupted_entries(reset_sample, release_sample, "rst_datapath");
+    end
+
+    // Both soft resets together
+    for (int k = 0; k < 2; k++) begin
+      phase = 25.0 * random.uniform();
+      $display("%t resets: both soft resets at phase %0.2f ns", $realtime, phase);
+      write_register(REG_STATUS, 32'hFFFF_FFFF);
+      soft_reset(32'h18, phase);
+      expect_register(REG_STATUS, 32'h1, 32'h1, "STATUS.time_lost after both soft resets");
+      measure_tx_delay(delay);
+      check(delay == baseline, $sformatf("transmit delay %0d after both soft resets, %0d before", delay, baseline));
+    end
+
+    // rst_n in mid-traffic, at its minimum, also during a soft reset
+    for (int k = 1; k < 3; k++) begin
+      phase = 25.0 * random.uniform();
+      $display("%t resets: rst_n in traffic at phase %0.2f ns%s", $realtime, phase, k == 2 ? " during rst_sample" : "");
+      if (k == 2)
+        write_ctrl(ctrl | 32'h8);
+      @(posedge adc_clk);
+      #(phase);
+      dac.pause();
+      reset_then_write(250.0, REG_NODE, 32'h0009_0303);
+      check_reset_values_except_node();
+      adc.clear_peers();
+      start_traffic(32'h2);
+      measure_tx_delay(delay);
+      check(delay == baseline, $sformatf("transmit delay %0d after rst_n, %0d before", delay, baseline));
+    end
+
+    // Transfers right after chip select, after every kind of reset
+    $display("%t resets: write in the first transfer after each soft reset", $realtime);
+    host.select_lead = 25.0;
+    write_ctrl(ctrl | 32'h18);
+    write_register(REG_TX_MSG_LO, 32'hA5A5_0001);
+    write_ctrl(ctrl & ~32'h18);
+    write_register(REG_TX_MSG_HI, 32'h5A5A_0002);
+    host.select_lead = 30.0;
+    expect_register(REG_TX_MSG_LO, 32'hFFFF_FFFF, 32'hA5A5_0001, "TX_MSG low written during soft resets");
+    expect_register(REG_TX_MSG_HI, 32'hFFFF_FFFF, 32'h5A5A_0002, "TX_MSG high written after soft resets");
+    dac.pause();
+    write_ctrl(32'h0);
+    check(miso_errors == 0, $sformatf("%0d samples of spi_miso high outside a read", miso_errors));
+  endtask
+
+  task automatic check_reset_values_except_node();
+    foreach (reset_values[k]) begin
+      if (reset_values[k].address != REG_NODE)
+        expect_register(reset_values[k].address, reset_values[k].mask, reset_values[k].value,
+                        {reset_values[k].name, " after rst_n in traffic"});
+    end
+  endtask
+
+  // Wait for a STATUS bit, polling over SPI
+  task automatic wait_status(input int bit_index, input logic value, input real timeout_ns, output bit seen);
+    logic [31:0] data;
+    real limit;
+    limit = $realtime + timeout_ns;
+    seen = 0;
+    while ($realtime < limit && !seen) begin
+      read_register(REG_STATUS, data);
+      seen = (data[bit_index] == value);
+    end
+  endtask
+
+  // Entries of enabled peers resume, locked, after an interruption
+  task automatic check_recovery(input int frames, input string name);
+    int locked[64];
+    int valid;
+    ring_entry_t entry;
+    drain_ring();
+    entries.delete();
+    wait_samples(longint'(frames) * frame_len());
+    drain_ring();
+    valid = 0;
+    foreach (locked[p])
+      locked[p] = 0;
+    while (entries.size() > 0) begin
+      entry = entries.pop_front();
+      if (!entry_kind(entry) && !entry_invalid(entry)) begin
+        valid++;
+        if (entry_locked(entry))
+          locked[entry_peer(entry)]++;
+      end
+    end
+    for (int p = 0; p < 64; p++) begin
+      if (peer_enable[p] && p != own_slot)
+        check(locked[p] > 0, $sformatf("%s: peer %0d not locked again within %0d frames", name, p, frames));
+    end
+    check(valid > 0, $sformatf("%s: no valid entries within %0d frames", name, frames));
+  endtask
+
+  // Memory BIST by SPI and by pin, in mid-traffic
+  task automatic test_bist();
+    longint baseline;
+    longint delay;
+    logic [31:0] data;
+    bit seen;
+    real start;
+    watchdog_ns = 6.0e6;
+
+    chip_reset(250.0);
+    miso_watch = 1;
+    start_traffic(32'h2);
+    wait_samples(4 * frame_len());
+    measure_tx_delay(baseline);
+    drain_ring();
+    entries.delete();
+
+    $display("%t bist: start by SPI in mid-traffic", $realtime);
+    write_register(REG_IRQ_EN, 32'h10);
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    @(posedge adc_clk);
+    #(25.0 * random.uniform());
+    dac.pause();
+    start = $realtime;
+    write_register(REG_CTRL, ctrl | 32'h20);
+    expect_register(REG_CTRL, 32'h20, 32'h0, "CTRL.bist_start reads as 0");
+    read_register(REG_BIST, data);
+    check(data[9] || data[8], $sformatf("BIST neither running nor done after the start: %h", data));
+    read_register(REG_RING_DATA0, data);
+    wait_status(4, 1'b1, 200.0e3, seen);
+    check(seen, "STATUS.bist_done within 200 us");
+    $display("%t bist: done after %0.1f us", $realtime, ($realtime - start) / 1000.0);
+    expect_register(REG_BIST, 32'h3FF, 32'h100, "BIST after the SPI run");
+    expect_register(REG_STATUS, 32'h39, 32'h11, "STATUS after the SPI run");
+    read_register(REG_RING_PTR, data);
+    check(data[7:0] == 0 && data[15:8] <= 2, $sformatf("RING_PTR %h after BIST, pointers not restarted", data));
+    check(sts_irq === 1'b1, "sts_irq from STATUS.bist_done");
+    write_register(REG_IRQ_EN, 32'h0);
+    dac.resume();
+    measure_tx_delay(delay);
+    check(delay == baseline, $sformatf("transmit delay %0d after BIST, %0d before", delay, baseline));
+    check_recovery(5, "after the SPI BIST run");
+
+    $display("%t bist: start by pin in mid-traffic", $realtime);
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    @(posedge clk_core);
+    #(core_period * random.uniform());
+    dac.pause();
+    bist_view = 1;
+    bist_mode = 1;
+    start = $realtime;
+    #1000.0;
+    check(sts_irq === 1'b0, "sts_irq (BIST done) low while BIST runs");
+    expect_register(REG_STATUS, 32'h8, 32'h8, "STATUS.bist_running during the pin run");
+    while (sts_irq !== 1'b1 && $realtime < start + 200.0e3)
+      @(posedge clk_core);
+    check(sts_irq === 1'b1, "sts_irq shows BIST done within 200 us");
+    check(sts_tx_en === 1'b0, "sts_tx_en shows no BIST failure");
+    $display("%t bist: pin run done after %0.1f us", $realtime, ($realtime - start) / 1000.0);
+    expect_register(REG_BIST, 32'h3FF, 32'h100, "BIST after the pin run");
+    #(2000.0 * random.uniform());
+    bist_mode = 0;
+    #200.0;
+    bist_view = 0;
+    read_register(REG_RING_PTR, data);
+    check(data[7:0] == 0 && data[15:8] <= 2, $sformatf("RING_PTR %h after the pin run, pointers not restarted", data));
+    expect_register(REG_STATUS, 32'h1, 32'h1, "STATUS.time_lost after the pin run");
+    dac.resume();
+    measure_tx_delay(delay);
+    check(delay == baseline, $sformatf("transmit delay %0d after the pin run, %0d before", delay, baseline));
+    check_recovery(5, "after the pin BIST run");
+    dac.pause();
+    write_ctrl(32'h0);
+  endtask
+
+  // Ring overrun at the shortest slot with 64 peers, snapshot integrity and order. Searching
+  // peers give entries too, so no peer signal is needed.
+  task automatic test_ring();
+    logic [31:0] data;
+    logic [31:0] pointers;
+    ring_entry_t entry;
+    ring_entry_t previous;
+    bit seen;
+    longint start;
+    int count;
+    watchdog_ns = 4.0e6;
+
+    chip_reset(250.0);
+    configure(65, 256, 192, 64, 9, 9, '1, 32'h0100_0000);
+    configure_tracking(2);
+    dac.resume();
+    start_time_base(32'h2);
+
+    $display("%t ring: filling the ring without reading", $realtime);
+    wait_status(1, 1'b1, 3.0e6, seen);
+    check(seen, "STATUS.ring_overrun within 3 ms");
+    read_register(REG_RING_PTR, pointers);
+    check(pointers[7:0] == pointers[15:8] && !pointers[16], $sformatf("RING_PTR %h after an overrun", pointers));
+
+    $display("%t ring: snapshot held while the writer overwrites it", $realtime);
+    read_register(REG_RING_DATA0, entry.word[0]);
+    wait_samples(3 * slot_len);
+    for (int k = 1; k < 4; k++)
+      read_register(7'(REG_RING_DATA0 + k), entry.word[k]);
+    start = slot_start_of(entry_frame(entry), entry_peer(entry));
+    check(bench_of_count(longint'(entry.word[1])) == start, $sformatf("snapshot words disagree: %s", entry_text(entry)));
+
+    $display("%t ring: entries in order after the overrun", $realtime);
+    write_register(REG_PEER_EN_LO, 32'h1);
+    write_register(REG_STATUS, 32'h2);
+    count = 0;
+    previous = entry;
+    read_register(REG_RING_PTR, pointers);
+    while (!pointers[16] && count < 16) begin
+      read_entry(entry);
+      if (!entry_kind(entry) && !entry_kind(previous))
+        check(entry.word[1] - previous.word[1] < 32'(frame_len() * 2) && entry.word[1] != previous.word[1],
+              $sformatf("entry out of order: %s after %s", entry_text(entry), entry_text(previous)));
+      previous = entry;
+      count++;
+      read_register(REG_RING_PTR, pointers);
+    end
+    check(count == 16, $sformatf("only %0d entries read after the overrun", count));
+    write_register(REG_STATUS, 32'h2);
+    wait_samples(8 * slot_len);
+    expect_register(REG_STATUS, 32'h2, 32'h0, "STATUS.ring_overrun once the reader keeps up");
+
+    $display("%t ring: datapath reset empties the ring", $realtime);
+    write_register(REG_PEER_EN_LO, 32'h0);
+    dac.pause();
+    write_ctrl(ctrl | 32'h10);
+    write_ctrl(ctrl & ~32'h10);
+    expect_register(REG_RING_PTR, 32'h1_0000, 32'h1_0000, "RING_PTR empty after rst_datapath");
+    expect_register(REG_STATUS, 32'h4, 32'h0, "STATUS.ring_ready after rst_datapath");
+    read_register(REG_RING_DATA0, data);
+    check(data == 0, $sformatf("empty ring reads %h", data));
+    dac.pause();
+    write_ctrl(32'h0);
+  endtask
+
+  // Collect the entries of each peer by frame
+  ring_entry_t by_peer[64][int];
+
+  task automatic sort_entries();
+    ring_entry_t entry;
+    while (entries.size() > 0) begin
+      entry = entries.pop_front();
+      if (!entry_kind(entry))
+        by_peer[entry_peer(entry)][entry_frame(entry)] = entry;
+    end
+  endtask
+
+  // Locked entries of a peer from a frame on: code and carrier against the model
+  task automatic check_peer_entries(input int peer, input int from_frame, input int lock_side, input string name,
+                                    input real code_limit = -1.0);
+    real code_error;
+    real carrier_error;
+    real step_error;
+    real worst_code;
+    real worst_carrier;
+    int count;
+    ring_entry_t entry;
+    ring_entry_t previous;
+    bit have_previous;
+    worst_code = 0.0;
+    worst_carrier = 0.0;
+    count = 0;
+    have_previous = 0;
+    if (code_limit < 0.0)
+      code_limit = code_tolerance;
+    foreach (by_peer[peer][frame]) begin
+      if (frame < from_frame)
+        continue;
+      entry = by_peer[peer][frame];
+      check(entry_locked(entry) && !entry_invalid(entry), $sformatf("%s: not locked in frame %0d: %s", name, frame,
+                                                                    entry_text(entry)));
+      code_error = code_range_error(entry);
+      carrier_error = carrier_range_error(entry, 1.0);
+      if (lock_side >= 0)
+        carrier_error = wrapped_error(carrier_error, 0.5 * lock_side, 1.0);
+      else
+        carrier_error = wrapped_error(carrier_error, 0.0, 0.5);
+      if (code_error < 0.0 ? -code_error > worst_code : code_error > worst_code)
+        worst_code = code_error < 0.0 ? -code_error : code_error;
+      if (carrier_error < 0.0 ? -carrier_error > worst_carrier : carrier_error > worst_carrier)
+        worst_carrier = carrier_error < 0.0 ? -carrier_error : carrier_error;
+      check(code_error < code_limit && code_error > -code_limit,
+            $sformatf("%s: code pseudorange %0.4f chips, model %0.4f, frame %0d", name, fixed_16_16(entry.word[2]),
+                      expected_code_range(peer, frame), frame));
+      check(carrier_error < carrier_tolerance && carrier_error > -carrier_tolerance,
+            $sformatf("%s: carrier pseudorange %0.4f cycles, model %0.4f (lock side %0d), frame %0d", name,
+                      fixed_16_16(entry.word[3]), carrier_at(peer, slot_start_of(frame, peer)), lock_side, frame));
+
+      // Whole cycles between frames show a false lock at a multiple of half the frame rate
+      if (have_previous && entry_frame(previous) == frame - 1) begin
+        step_error = wrapped_error(fixed_16_16(entry.word[3] - previous.word[3]),
+                                   peers[peer].carrier_freq * real'(frame_len()), 65536.0);
+        check(step_error < carrier_tolerance && step_error > -carrier_tolerance,
+              $sformatf("%s: carrier advanced %0.4f cycles in frame %0d, model %0.4f", name,
+                        fixed_16_16(entry.word[3] - previous.word[3]), frame, peers[peer].carrier_freq * real'(frame_len())));
+      end
+      previous = entry;
+      have_previous = 1;
+      count++;
+    end
+    check(count > 0, $sformatf("%s: no entries from frame %0d", name, from_frame));
+    $display("%t %s: %0d entries, worst code error %0.4f chips, worst carrier error %0.4f cycles", $realtime, name, count,
+             worst_code, worst_carrier);
+  endtask
+
+  // Code and carrier tracking: pseudoranges, 180 degree lock, pull-in beyond the first false lock.
+  // The carrier rate saturates at 2^19 x 2^-32 cycle a sample (4.9 kHz), so the frame must be longer
+  // than 102.4 us for half its rate to lie inside the pull-in range.
+  task automatic test_track();
+    real false_lock;
+    watchdog_ns = 4.0e6;
+    chip_reset(250.0);
+    configure(4, 1280, 1216, 3, 3, 3, 64'h7, 32'h0100_0000);
+    configure_tracking(2);
+    dac.resume();
+    start_time_base(32'h2);
+    start_reader();
+
+    // Half the frame rate in cycles a sample: the first false lock of a Costas loop
+    false_lock = 0.5 / real'(frame_len());
+    $display("%t track: first false lock at %0.2f kHz, peer 0 offset %0.2f kHz", $realtime,
+             false_lock * 40.0e3, 1.15 * false_lock * 40.0e3);
+    void'(add_peer(0, 10.30, 1.15 * false_lock, 9.0, 0.2));
+    void'(add_peer(1, 23.70, 0.0, 9.0, 0.45));
+    void'(add_peer(2, 25.10, 0.0, 9.0, 0.05));
+    wait_until_sample(slot_start_of(13, 0));
+    stop_reader();
+    sort_entries();
+
+    // The code loop of peer 0 still settles from the pull-in, so its delay is held to one chip
+    check_peer_entries(0, 9, -1, "track peer 0, frequency pull-in", 1.0);
+    check_peer_entries(1, 4, 1, "track peer 1, 180 degrees");
+    check_peer_entries(2, 4, 0, "track peer 2, 0 degrees");
+    dac.pause();
+    write_ctrl(32'h0);
+  endtask
+
+  // Sustained workload: every peer slot with the full code search, transmitter on
+  task automatic test_workload();
+    int valid[int];
+    int received;
+    int correlated;
+    int first_frame;
+    int last_frame;
+    int locked_count;
+    ring_entry_t entry;
+    logic [31:0] data;
+    watchdog_ns = 3.0e6;
+
+    chip_reset(250.0);
+    configure(8, 256, 192, 7, 7, 7, 64'h7F, 32'h0100_0000);
+    configure_tracking(CODE_LENGTH / (LAG_COUNT / 2) + 1);
+    write_register(REG_TRACK_MAX, 32'h1);
+    dac.resume();
+    start_time_base(32'h2);
+    reader_ranges = 0;
+    start_reader();
+
+    // Four peers on the air, three slots searched over the whole code in every frame
+    for (int p = 0; p < 4; p++)
+      void'(add_peer(p, 9.0 + 5.3 * p, 0.00002 * (p - 2), 9.0));
+    adc.noise_sigma = 1.5;
+    first_frame = 2;
+    last_frame = 13;
+    wait_until_sample(slot_start_of(last_frame + 2, 0));
+    stop_reader();
+    reader_ranges = 1;
+    drain_ring();
+
+    // Integrated samples of every received slot in the window, from the entries
+    locked_count = 0;
+    while (entries.size() > 0) begin
+      entry = entries.pop_front();
+      if (entry_kind(entry) || entry_frame(entry) < first_frame || entry_frame(entry) > last_frame)
+        continue;
+      if (!entry_invalid(entry))
+        valid[entry_frame(entry) * 64 + entry_peer(entry)] = 1;
+      if (entry_locked(entry) && entry_peer(entry) < 4 && entry_frame(entry) >= 6)
+        locked_count++;
+    end
+    received = (last_frame - first_frame + 1) * 7;
+    correlated = valid.size();
+    $display("%t workload: %0d of %0d received slots integrated whole", $realtime, correlated, received);
+    check(correlated == received, $sformatf("%0d of %0d slots integrated", correlated, received));
+    check(locked_count == (last_frame - 6 + 1) * 4, $sformatf("%0d locked entries of the four peers", locked_count));
+    expect_register(REG_STATUS, 32'h41, 32'h0, "STATUS.time_lost and tx_underrun in the workload");
+    $display("FIGURE correlated_pct %0.1f", 100.0 * real'(correlated) * real'(int_len) / (real'(received) * real'(int_len)));
+    read_register(REG_TRACK_MAX, data);
+    $display("FIGURE track_latency_cycles %0d", data);
+    check(data > 0 && data <= 200, $sformatf("TRACK_MAX %0d", data));
+    dac.pause();
+    write_ctrl(32'h0);
+  endtask
+
+  // Message decoded from the DAC bursts between two frames, from the differential states
+  function automatic logic [79:0] transmitted_message(int first_frame);
+    bit states[int];
+    logic [79:0] bits;
+    int frame;
+    foreach (dac.burst_starts[k]) begin
+      frame = frame_of(dac.burst_starts[k] - TX_DAC_LATENCY);
+      states[frame] = dac.burst_states[k];
+    end
+    bits = 'x;
+    for (int b = 0; b < 80; b++) begin
+      if (states.exists(first_frame + b) && states.exists(first_frame + b - 1))
+        bits[79 - b] = states[first_frame + b] ^ states[first_frame + b - 1];
+    end
+    return bits;
+  endfunction
+
+  // Two modeled nodes exchange ranges with the chip; reports at 180 degrees and around a phase
+  // slip; then the two updates drive the code steering to its limit and the transmit code start
+  // to its hold.
+  task automatic test_twoway();
+    ring_entry_t entry;
+    ring_entry_t held[64];
+    ring_entry_t twoway[$];
+    logic [31:0] reported[64];
+    logic [63:0] report;
+    logic [79:0] expected;
+    logic [79:0] decoded;
+    logic [31:0] data;
+    int message_ok[64];
+    int frame;
+    bit seen_positive;
+    real offset_first;
+    real offset_second;
+    watchdog_ns = 7.0e6;
+
+    chip_reset(250.0);
+    configure(5, 256, 192, 2, 2, 2, 64'h1B, 32'h0100_0000);
+    configure_tracking(2);
+    write_register(REG_FILTER_Q, 32'h0001_0001);
+    write_register(REG_FILTER_R, 32'h0100_0000);
+    write_register(REG_STEER_CTRL, 32'h0000_0000);
+    dac.resume();
+    start_time_base(32'h2);
+    start_reader();
+    reader_ranges = 0;
+
+    // Delays stay close to the slot start, so that the short slots integrate most of each burst.
+    // Node B at 0 degrees and node C locked at 180 degrees report to this node (node 2). Their
+    // slots lie either side of the own slot, so that one own burst follows each update.
+    void'(add_peer(0, 10.40, 0.0, 9.0, 0.10));
+    void'(add_peer(3, 11.60, 0.0, 9.0, 0.45));
+    // Peer 1 slips by half a cycle inside a message; peer 4 slips between messages and then
+    // reports to another node
+    void'(add_peer(1, 12.30, 0.0, 9.0, 0.20));
+    void'(add_peer(4, 9.80, 0.0, 9.0, 0.30));
+    peers[1].messages.push_back('{start_frame: 4, bits: message_frame(report_data(2, 3, 32'h0012_3456))});
+    peers[1].slip_frames.push_back(40);
+    peers[4].slip_frames.push_back(30);
+
+    // Reports of frame 79, sent in frames 80 to 159, from the model's own ranges
+    wait_until_sample(slot_start_of(79, 0));
+    reported[0] = 32'(longint'($floor((expected_code_range(0, 79) + 300.0) * TWO_POW_16)));
+    reported[3] = 32'(longint'($floor((expected_code_range(3, 79) + 600.0) * TWO_POW_16)));
+    reported[4] = 32'(longint'($floor((expected_code_range(4, 79) + 2.0) * TWO_POW_16)));
+    peers[0].messages.push_back('{start_frame: 80, bits: message_frame(report_data(2, 79, reported[0]))});
+    peers[3].messages.push_back('{start_frame: 80, bits: message_frame(report_data(2, 79, reported[3]))});
+    peers[4].messages.push_back('{start_frame: 80, bits: message_frame(report_data(9, 79, reported[4]))});
+
+    // Steering on before the updates. The hold stops each limit within a few samples, so the
+    // limits show in the code start S of the bursts that follow.
+    wait_until_sample(slot_start_of(159, 0));
+    stop_reader();
+    write_ctrl(ctrl | 32'h40);
+    dac.steered = 1;
+
+    // Offset after each update. The residual saturates at 128 chips and the second gain is about
+    // 1/2, so the offset is about 127.5 and then 191.5 chips, past the 160 chips that give the
+    // largest code step of 1/8 chip a sample at 1,280 samples a frame.
+    wait_until_sample(slot_start_of(159, 1) + 150);
+    read_register(REG_OFFSET, data);
+    offset_first = signed_16_16(data);
+    wait_until_sample(slot_start_of(159, 4) + 150);
+    read_register(REG_OFFSET, data);
+    offset_second = signed_16_16(data);
+    $display("%t twoway: OFFSET %0.4f chips after the first update, %0.4f after the second", $realtime,
+             offset_first, offset_second);
+    check(offset_first > 120.0 && offset_first < 130.0, $sformatf("OFFSET %0.4f after y = +150 chips", offset_first));
+    check(offset_second > 180.0 && offset_second < 200.0, $sformatf("OFFSET %0.4f after y = +300 chips", offset_second));
+    wait_until_sample(slot_start_of(160, own_slot) + int_len + 2 * TX_DAC_LATENCY);
+    write_ctrl(ctrl & ~32'h40);
+    drain_ring();
+    seen_positive = 0;
+    foreach (dac.steered_starts[k]) begin
+      if (dac.steered_starts[k] >= 0.3)
+        seen_positive = 1;
+    end
+    $display("%t twoway: %0d steered bursts, code starts %p, leading samples left out %p", $realtime,
+             dac.steered_bursts, dac.steered_starts, dac.steered_missing);
+    check(seen_positive, "transmit code start did not reach the hold at +3/8 chip");
+
+    // Sort the entries
+    foreach (message_ok[p])
+      message_ok[p] = -1;
+    while (entries.size() > 0) begin
+      entry = entries.pop_front();
+      if (entry_kind(entry)) begin
+        twoway.push_back(entry);
+        continue;
+      end
+      if (entry_frame(entry) == 79)
+        held[entry_peer(entry)] = entry;
+      if (entry_message(entry)) begin
+        $display("%t twoway: report decoded from peer %0d in frame %0d", $realtime, entry_peer(entry), entry_frame(entry));
+        if (message_ok[entry_peer(entry)] < 0)
+          message_ok[entry_peer(entry)] = entry_frame(entry);
+      end
+    end
+
+    // Held ranges against the model
+    foreach (reported[p]) begin
+      if (p == 0 || p == 3 || p == 4) begin
+        check(entry_locked(held[p]), $sformatf("peer %0d not locked in frame 79", p));
+        check(code_range_error(held[p]) < code_tolerance && code_range_error(held[p]) > -code_tolerance,
+              $sformatf("peer %0d range %0.4f in frame 79, model %0.4f", p, fixed_16_16(held[p].word[2]),
+                        expected_code_range(p, 79)));
+      end
+    end
+
+    // Reports: 180 degrees decoded, the slipped word dropped, the word after a slip decoded
+    check(message_ok[0] == 159, $sformatf("report of peer 0 decoded in frame %0d, expected 159", message_ok[0]));
+    check(message_ok[3] == 159, $sformatf("report of peer 3 (180 degrees) decoded in frame %0d, expected 159", message_ok[3]));
+    check(message_ok[1] < 0, $sformatf("message of peer 1 with a phase slip accepted in frame %0d", message_ok[1]));
+    check(message_ok[4] == 159, $sformatf("report of peer 4 after a slip decoded in frame %0d, expected 159", message_ok[4]));
+
+    // Two-way entries: same pair and frame, own node only
+    check(twoway.size() == 2, $sformatf("%0d two-way entries, expected 2", twoway.size()));
+    foreach (twoway[k]) begin
+      entry = twoway[k];
+      $display("%t twoway: %s", $realtime, entry_text(entry));
+      check(entry_peer(entry) == 0 || entry_peer(entry) == 3, $sformatf("two-way entry of peer %0d", entry_peer(entry)));
+      if (entry_peer(entry) == 0 || entry_peer(entry) == 3) begin
+        check(entry.word[3] == reported[entry_peer(entry)], $sformatf("two-way entry reports %h, peer sent %h",
+                                                                      entry.word[3], reported[entry_peer(entry)]));
+        check(entry.word[2] == held[entry_peer(entry)].word[2] - reported[entry_peer(entry)],
+              $sformatf("two-way difference %h, held %h minus reported %h", entry.word[2],
+                        held[entry_peer(entry)].word[2], reported[entry_peer(entry)]));
+        check(entry_frame(entry) == 159, $sformatf("two-way entry in frame %0d", entry_frame(entry)));
+      end
+    end
+    expect_register(REG_STATUS, 32'h80, 32'h80, "STATUS.twoway");
+
+    // Transmitted reports: none addressed in frames 0 to 79, peer 0's range of frame 79 in 80 to 159
+    expected = message_frame(report_data(2, 1023, 32'h0, 0));
+    decoded = transmitted_message(0);
+    check(decoded[78:0] === expected[78:0], $sformatf("first transmitted message %h, expected %h", decoded, expected));
+    expected = message_frame(report_data(0, 79, held[0].word[2], 1));
+    decoded = transmitted_message(80);
+    check(decoded === expected, $sformatf("second transmitted message %h, expected %h", decoded, expected));
+    check(dac.steered_bursts > 0 && dac.steered_errors == 0,
+          $sformatf("%0d steered bursts, %0d without a valid code sequence", dac.steered_bursts, dac.steered_errors));
+    dac.pause();
+    write_ctrl(32'h0);
+  endtask
+
+  // PPS alignment restarts the frames at a shared PPS edge; a frame adjustment lengthens one last slot
+  task automatic test_frame();
+    longint pps_edge;
+    longint count;
+    longint bursts_before;
+    longint expected_start;
+    int index;
+    int adjusted;
+    ring_entry_t entry;
+    watchdog_ns = 2.0e6;
+
+    chip_reset(250.0);
+    configure(4, 256, 192, 3, 3, 3, 64'h1, 32'h0100_0000);
+    configure_tracking(2);
+    dac.resume();
+    start_time_base(32'h2);
+    void'(add_peer(0, 17.30, 0.0, 9.0));
+    wait_samples(3 * frame_len() + random.below(frame_len()));
+
+    $display("%t frame: PPS alignment", $realtime);
+    write_ctrl(ctrl | 32'h4);
+    expect_register(REG_STATUS, 32'h400, 32'h400, "STATUS.pps_align_pending before the pps_edge");
+    dac.pause();
+    pulse_pps(pps_edge);
+    frame_zero = pps_edge + 1 + PPS_LATENCY;
+    ctrl = ctrl & ~32'h4;
+    peers[0].frame_start = real'(frame_zero);
+    peers[0].last_frame = -1;
+    #500.0;
+    dac.resume();
+    expect_register(REG_STATUS, 32'h400, 32'h0, "STATUS.pps_align_pending after the pps_edge");
+    expect_register(REG_CTRL, 32'h4, 32'h0, "CTRL.pps_align after the pps_edge");
+    read_pps(count);
+    check(bench_of_count(count) == frame_zero, $sformatf("PPS stamp at bench sample %0d, frame 0 at %0d",
+                                                         bench_of_count(count), frame_zero));
+    read_time(count);
+    check((bench_of_count(count) - frame_zero) % slot_len == 0, $sformatf("slot start %0d after frame 0 at %0d",
+                                                                          bench_of_count(count), frame_zero));
+    bursts_before = dac.bursts;
+    wait_until_sample(slot_start_of(2, own_slot) + 2 * TX_DAC_LATENCY);
+    check(dac.bursts > bursts_before, "no burst after the alignment");
+    if (dac.bursts > bursts_before) begin
+      expected_start = slot_start_of(1, own_slot) + TX_DAC_LATENCY;
+      check(dac.burst_starts[dac.burst_starts.size() - 1] == expected_start,
+            $sformatf("burst at bench sample %0d after the alignment, expected %0d",
+                      dac.burst_starts[dac.burst_starts.size() - 1], expected_start));
+    end
+
+    $display("%t frame: frame adjustment of +20 samples", $realtime);
+    drain_ring();
+    entries.delete();
+    write_register(REG_FRAME_ADJ, 32'd20);
+    expect_register(REG_STATUS, 32'h200, 32'h200, "STATUS.frame_adj_pending after the write");
+    index = dac.burst_starts.size();
+    wait_samples(3 * frame_len());
+    expect_register(REG_STATUS, 32'h200, 32'h0, "STATUS.frame_adj_pending after the adjusted frame");
+    adjusted = -1;
+    for (int k = index; k < dac.burst_starts.size(); k++) begin
+      if (dac.burst_starts[k] - dac.burst_starts[k - 1] != frame_len()) begin
+        check(dac.burst_starts[k] - dac.burst_starts[k - 1] == frame_len() + 20 && adjusted < 0,
+              $sformatf("bursts %0d samples apart", dac.burst_starts[k] - dac.burst_starts[k - 1]));
+        adjusted = frame_of(dac.burst_starts[k - 1] - TX_DAC_LATENCY);
+      end
+    end
+    check(adjusted >= 0, "no adjusted frame seen at the DAC");
+    $display("%t frame: frame %0d adjusted", $realtime, adjusted);
+
+    // Frames after the adjusted one start 20 samples later; the peer's frames did not move
+    if (adjusted >= 0) begin
+      adjust_frame = adjusted;
+      adjust_samples = 20;
+    end
+    wait_samples(7 * frame_len());
+    drain_ring();
+    while (entries.size() > 0) begin
+      entry = entries.pop_front();
+      if (entry_kind(entry))
+        continue;
+      check(entry_locked(entry), $sformatf("peer lost across the adjustment: %s", entry_text(entry)));
+      check(bench_of_count(longint'(entry.word[1])) == slot_start_of(entry_frame(entry), entry_peer(entry)),
+            $sformatf("slot time %0d, model %0d: %s", bench_of_count(longint'(entry.word[1])),
+                      slot_start_of(entry_frame(entry), entry_peer(entry)), entry_text(entry)));
+      if (entry_frame(entry) > adjusted + 6)
+        check(code_range_error(entry) < code_tolerance && code_range_error(entry) > -code_tolerance,
+              $sformatf("code pseudorange %0.4f, model %0.4f after the adjustment", fixed_16_16(entry.word[2]),
+                        expected_code_range(0, entry_frame(entry))));
+    end
+    dac.pause();
+    write_ctrl(32'h0);
+  endtask
+
+
+  initial begin
+    #(100.0);
+    case (test_name)
+      "smoke": test_smoke();
+      "resets": test_resets();
+      "bist": test_bist();
+      "ring": test_ring();
+      "workload": test_workload();
+      "track": test_track();
+      "twoway": test_twoway();
+      "frame": test_frame();
+      default: begin
+        $display("bench: unknown test %s", test_name);
+        errors++;
+      end
+    endcase
+    finish();
+  end
+
+endmodule
