@@ -1,0 +1,82 @@
+#!/bin/bash
+# Top-level bench in the four-state simulator
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+out=build/sim
+seed=${SEED:-1}
+jobs=${JOBS:-8}
+mkdir -p "$out"
+
+command -v poppy > /dev/null || { echo "bench_sim: poppy not found"; exit 1; }
+test -n "${PDK_ROOT:-}" || { echo "bench_sim: PDK_ROOT is not set"; exit 1; }
+
+# Collect the runs, the bench files and the clock period from the design description
+mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+mapfile -t bench_files < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]')
+top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# Take the runs from the arguments instead, one quoted string of plusargs a run ("+test=resets +seed=2")
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+test ${#runs[@]} -gt 0 || { echo "bench_sim: no runs"; exit 1; }
+
+# Write the file list: RTL, the kit's memory, pad and cell models, then the bench
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+{
+  echo "-f rtl/files.f"
+  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+  echo "$kit/sg13g2_io/verilog/sg13g2_io.v"
+  echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  printf '%s\n' "${bench_files[@]}"
+} > "$out/files.f"
+
+# Start one run in the background; its name follows the plusargs
+start_run() {
+  local plusargs=$1
+  local name
+  name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g')
+  # shellcheck disable=SC2086
+  poppy sim -f "$out/files.f" -DFUNCTIONAL -nospecify --timescale 1ns/1ps --top "$top" --seed "$seed" \
+    $plusargs "+period_ns=$period" > "$out/$name.log" 2>&1
+  echo $? > "$out/$name.rc"
+}
+
+echo "bench_sim: ${#runs[@]} runs, seed $seed, period $period ns"
+rm -f "$out"/*.rc
+for plusargs in "${runs[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  echo "bench_sim: started $plusargs"
+  start_run "$plusargs" &
+done
+wait
+
+# Judge each run by its exit code and last line, as the sign-off bench check does
+failed=0
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g')
+  rc=$(cat "$out/$name.rc" 2> /dev/null || echo missing)
+  last=$(tail -1 "$out/$name.log" 2> /dev/null)
+  if [ "$rc" = 0 ] && [ "$last" = "BENCH PASS" ]; then
+    echo "bench_sim: PASS $name"
+  else
+    echo "bench_sim: FAIL $name (exit $rc, last line: $last)"
+    grep -E "ERROR|check failed|BENCH FAIL" "$out/$name.log" | head -5
+    failed=$((failed + 1))
+  fi
+done
+
+if [ "$failed" -ne 0 ]; then
+  echo "bench_sim: $failed of ${#runs[@]} runs failed, logs in $out"
+  exit 1
+fi
+echo "bench_sim: all ${#runs[@]} runs passed"
