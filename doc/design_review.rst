@@ -3,10 +3,10 @@ Design Review
 
 The plan was reviewed before design work by working concrete cases through it. Rows DR-01 to
 DR-15 come from that review. Rows SR-1 to SR-5 come from a second review of the refined design,
-which changed some of the earlier fixes (SR-4 tightens DR-10). Rows IR-1 and IR-2 form the group
-found during implementation, when the steering and the message timing were worked through the
-units' specifications. Each
-row gives the case that fails without the fix, the fix that was adopted, and the testbench run
+which changed some of the earlier fixes (SR-4 tightens DR-10). Rows IR-1 to IR-7 form the group
+found during implementation. IR-1 and IR-2 came up when the steering and the message timing were
+worked through the units' specifications, and IR-3 to IR-7 in the runs of the top-level testbench.
+Each row gives the case that fails without the fix, the fix that was adopted, and the testbench run
 (``+test=NAME``) or flow step that must show it. The status is updated when that run or step
 passes.
 
@@ -220,4 +220,63 @@ passes.
      - The record carries the held range and tag from before the update. Nodes in two-way
        exchanges must not use own slot 0.
      - |twoway|
+     - open
+   * - IR-3
+     - In the four-state simulation the runs |bist|, |resets| and |ring| end with a failed
+       assertion at the end of each datapath reset or BIST run (one to three a run), although no
+       sample is lost. The assertion that the receive FIFO never overflows was disabled by the
+       write side's ready flag, read after the edge at which it rises, while the full flag was
+       sampled before that edge and still showed the unit reset.
+     - low
+     - The ready flag is sampled with the full flag and moved into the property, which is
+       disabled by the sample path reset alone. The FIFO itself was right. The assertion still
+       fires when the core stops popping.
+     - |bist|, |resets| and |ring|, in both simulators
+     - closed
+   * - IR-4
+     - After a datapath reset the held tag and range of every peer are 0. A report tagged 0 and
+       addressed to this node was differenced against a held range of 0, which puts the
+       reported range itself, negated, into the clock filter as a two-way difference.
+     - medium
+     - A held-valid flag in the loop state, set with the held range and cleared with the state.
+       The two-way difference is formed only when it is set. The flag takes bit 0 of the stored
+       tag, which is always 1, because held frames are 79 mod 80 and the frame index wraps at a
+       multiple of 1024.
+     - |twoway|, a report tagged 0 to this node before any range is held
+     - open
+   * - IR-5
+     - Every search started at delay 0, which gives a code start of lag 0 a quarter window
+       inside the code, outside the correlator bank's range. The bank then placed every lag
+       floor(p) chips late. In |track| peer 0 at 10.3 chips locked at 2.3 chips, climbed for
+       five frames with the peak three lags off the centre, and kept a 0.36-chip code error
+       from the wound-up code rate. A peer at 7.9 chips tracked 8 chips off. The same happens to
+       every peer tracked below a quarter window.
+     - high
+     - The bank takes a code start of up to a quarter window: the generator loads the state of
+       the chip in which lag 0 starts, and the taps up to lag 0's half-chip index are filled
+       with the first chips of the code. Every delay from 0 up is then received at the lag that
+       the tracking update assumes.
+     - |track|, peer 0 (code error 0.006 chip), and a peer below a quarter window
+     - open
+   * - IR-6
+     - A peer found at lag 0 or lag ``LAG_COUNT`` - 1 locked without an early-late correction, up to half a
+       chip off, and the code rate took up the error: a peer at 23.9 chips kept an error of
+       0.04 chip for four frames. A tracked peak two or more lags from the centre went through
+       the loop gains, which wound up the code rate, while the frequency discriminator worked
+       on the centre lag beside the peak and pulled the carrier off.
+     - medium
+     - An unlocked peak at the window's edge centres the window and locks in the next strong
+       slot. A tracked peak more than one lag from the centre moves the delay onto it at once
+       and leaves the code rate and the carrier alone in that slot.
+     - |track|, peers at the window's edge (code error 0.002 chip)
+     - open
+   * - IR-7
+     - The search wrapped to a quarter window, while it started at 0, so the first pass and
+       every later one visited different windows. With ``search_steps`` = 1 the window centred
+       at 16 chips never came back after the first wrap, and the delays covered depended on
+       when a peer lost lock.
+     - low
+     - The search wraps to 0, so every pass visits the windows centred at j x ``LAG_COUNT``/2
+       chips for j = 0 to ``search_steps``. The window at 0 covers delays from 0 since IR-5.
+     - |workload| (64 steps) and a run with ``search_steps`` = 1
      - open

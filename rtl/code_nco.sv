@@ -2,7 +2,9 @@
 
 module code_nco
   import helmsman_pkg::*;
-(
+#(
+  parameter int START_BITS = $clog2(LAG_COUNT / 2 + 1)
+) (
   input  logic                   clk_core,
   input  logic                   rst_n,
   input  logic                   sample_valid,
@@ -13,8 +15,11 @@ module code_nco
   output logic                   load,
   output logic                   shift,
   output logic                   advance,
-  output logic                   start_valid
+  output logic                   start_valid,
+  output logic [START_BITS-1:0]  start_halves
 );
+
+  localparam logic signed [47:0] START_LIMIT = 48'(LAG_COUNT / 4) << 32;
 
   logic signed [47:0]     position;
   logic signed [47:0]     position_next;
@@ -59,6 +64,13 @@ module code_nco
   assign shift = sample_valid && !sample_first && half_crossing;
   assign advance = shift && !position_next[31] && !position[47];
   assign start_valid = sample_first ? !code_init_pos[47] : !position_next[47];
+
+  // Count the half chips of code before lag 0 at a start at or above zero
+  assign start_halves = code_init_pos[47] ? '0 : code_init_pos[31+START_BITS-1:31];
+
+  // A start above zero lies within LAG_COUNT/4 chips, so that the filled taps reach at most the centre lag
+  start_bounded : assert property (@(posedge clk_core)
+    load |-> code_init_pos <= START_LIMIT);
 
   // The step must stay in [0, 1/2) chip, or the code would need two shifts or a step back; a frequency of zero
   // only occurs between a reset and the next slot start, where no tap is valid

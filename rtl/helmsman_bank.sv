@@ -36,6 +36,7 @@ module helmsman_bank
 
   localparam int QUARTERS = 4;
   localparam int CENTRE = LAG_COUNT / 2;
+  localparam int START_BITS = $clog2(LAG_COUNT / 2 + 1);
 
   typedef struct packed {
     logic signed [IQ_WIDTH-1:0] i;
@@ -50,6 +51,7 @@ module helmsman_bank
   logic                        code_shift;
   logic                        code_advance;
   logic                        code_start_valid;
+  logic [START_BITS-1:0]       code_start_halves;
   logic [LAG_COUNT-1:0]        tap_valid;
   logic [LAG_COUNT-1:0]        tap_chip;
 
@@ -69,7 +71,9 @@ module helmsman_bank
   logic signed [ACC_WIDTH-1:0] read_q1;
 
   // Code replica
-  code_nco u_code_nco (
+  code_nco #(
+    .START_BITS (START_BITS)
+  ) u_code_nco (
     .clk_core      (clk_core),
     .rst_n         (rst_n),
     .sample_valid  (smp_valid),
@@ -80,20 +84,24 @@ module helmsman_bank
     .load          (code_load),
     .shift         (code_shift),
     .advance       (code_advance),
-    .start_valid   (code_start_valid)
+    .start_valid   (code_start_valid),
+    .start_halves  (code_start_halves)
   );
 
-  code_delay_line u_delay_line (
-    .clk_core    (clk_core),
-    .scan_en     (scan_en),
-    .rst_n       (rst_n),
-    .load        (code_load),
-    .code_number (code_number),
-    .shift       (code_shift),
-    .advance     (code_advance),
-    .start_valid (code_start_valid),
-    .tap_valid   (tap_valid),
-    .tap_chip    (tap_chip)
+  code_delay_line #(
+    .START_BITS (START_BITS)
+  ) u_delay_line (
+    .clk_core     (clk_core),
+    .scan_en      (scan_en),
+    .rst_n        (rst_n),
+    .load         (code_load),
+    .code_number  (code_number),
+    .shift        (code_shift),
+    .advance      (code_advance),
+    .start_valid  (code_start_valid),
+    .start_halves (code_start_halves),
+    .tap_valid    (tap_valid),
+    .tap_chip     (tap_chip)
   );
 
   // Slot activity, taken at the first sample because the set-up for the next slot is written in the guard

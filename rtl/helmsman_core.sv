@@ -112,6 +112,7 @@ module helmsman_core
   logic [31:0] meas_carr_range;
   logic [31:0] meas_held_range;
   logic [9:0] meas_held_tag;
+  logic meas_held_valid;
   logic meas_locked;
   logic meas_invalid;
   logic meas_report;
@@ -343,6 +344,7 @@ module helmsman_core
     .meas_carr_range  (meas_carr_range),
     .meas_held_range  (meas_held_range),
     .meas_held_tag    (meas_held_tag),
+    .meas_held_valid  (meas_held_valid),
     .meas_locked      (meas_locked),
     .meas_invalid     (meas_invalid),
     .meas_report      (meas_report),
@@ -371,6 +373,7 @@ module helmsman_core
     .meas_carr_range    (meas_carr_range),
     .meas_held_range    (meas_held_range),
     .meas_held_tag      (meas_held_tag),
+    .meas_held_valid    (meas_held_valid),
     .meas_locked        (meas_locked),
     .meas_invalid       (meas_invalid),
     .meas_report        (meas_report),

@@ -261,7 +261,10 @@ module helmsman_frontend
     .slot_count      (slot_count)
   );
 
-  // Samples are never dropped in operation, because the core reads faster than the ADC writes
-  no_overflow : assert property (@(posedge clk_sample) disable iff (!write_ready) !(tb_valid && write_full));
+  // Samples are never dropped in operation, because the core reads faster than the ADC writes. The ready flag is
+  // sampled with the full flag: as a disable condition it would be read after the edge at which it rises, against
+  // a full flag sampled before that edge, which still shows the unit reset.
+  no_overflow : assert property (@(posedge clk_sample) disable iff (!rst_sample_n)
+    tb_valid && write_ready |-> !write_full);
 
 endmodule

@@ -84,6 +84,7 @@ module helmsman_track
   output logic [31:0]                         meas_carr_range,
   output logic [31:0]                         meas_held_range,
   output logic [9:0]                          meas_held_tag,
+  output logic                                meas_held_valid,
   output logic                                meas_locked,
   output logic                                meas_invalid,
   output logic                                meas_report,
@@ -100,7 +101,6 @@ module helmsman_track
 
   // Delays count in 2^-16 chip; the search window is PAIR_COUNT chips
   localparam logic [29:0] WINDOW_STEP = 30'(PAIR_COUNT) << 16;
-  localparam logic [29:0] SEARCH_START = 30'(PAIR_COUNT) << 15;
   localparam logic signed [31:0] CENTRE_OFFSET = 32'(PAIR_COUNT) << 15;
 
   // Multiplier tags
@@ -129,7 +129,8 @@ module helmsman_track
     logic [1:0]  entry;
     logic        prev_sign;
     logic [78:0] history;
-    logic [9:0]  held_tag;
+    logic [9:1]  held_tag;
+    logic        held_valid;
     logic [29:0] held_range;
     logic [22:0] last_start;
     logic [19:0] carr_rate;
@@ -196,7 +197,8 @@ module helmsman_track
   logic [16:0] range_low;
   logic [29:0] record_range;
   logic [29:0] record_held_range;
-  logic [9:0]  record_held_tag;
+  logic [9:1]  record_held_tag;
+  logic        record_held_valid;
 
   // Loop state
   loop_state_t captured;
@@ -223,6 +225,8 @@ module helmsman_track
   logic        mode_weak;
   logic        mode_costas;
   logic        mode_lose;
+  logic        mode_centre;
+  logic        peak_far;
   logic        peak_strong;
   logic [4:0]  weak_next;
 
@@ -484,6 +488,11 @@ module helmsman_track
   assign weak_next = 5'(state.weak_slots) + 5'd1;
   assign lag_offset = $signed({1'b0, peak_lag}) - $signed((LAG_BITS + 1)'(PAIR_COUNT));
 
+  // A peak more than one lag from the centre moves the window onto it, because the loop gains and the
+  // frequency discriminator at the centre lag hold only near the peak; an unlocked peak at the window's
+  // edge has no early or late lag, so it is centred before it may lock
+  assign peak_far = (lag_offset > $signed((LAG_BITS + 1)'(1))) || (lag_offset < $signed(-(LAG_BITS + 1)'(1)));
+
   // Early-late: |L - E| over L + E
   assign late_minus_early = (ACC_WIDTH + 2)'(late_mag) - (ACC_WIDTH + 2)'(early_mag);
   assign early_minus_late = early_mag - late_mag;
@@ -684,6 +693,7 @@ module helmsman_track
       mode_weak <= 1'b0;
       mode_costas <= 1'b0;
       mode_lose <= 1'b0;
+      mode_centre <= 1'b0;
       report_match <= 1'b0;
       report_step <= 1'b0;
       fll_step1 <= 1'b0;
@@ -714,6 +724,7 @@ module helmsman_track
       record_range <= '0;
       record_held_range <= '0;
       record_held_tag <= '0;
+      record_held_valid <= 1'b0;
     end else begin
       fll_step1 <= 1'b0;
       report_step <= 1'b0;
@@ -724,11 +735,12 @@ module helmsman_track
       // Modes and message bit at the end of the peak search
       if (peak_done) begin
         mode_valid <= !current_invalid;
-        mode_lock <= !current_invalid && !state.locked && peak_strong;
+        mode_lock <= !current_invalid && !state.locked && peak_strong && !edge_peak;
         mode_search <= !current_invalid && !state.locked && !peak_strong;
         mode_strong <= !current_invalid && state.locked && peak_strong;
         mode_weak <= !current_invalid && state.locked && !peak_strong;
-        mode_costas <= !current_invalid && state.locked && peak_strong && state.pull == 4'd0;
+        mode_costas <= !current_invalid && state.locked && peak_strong && !peak_far && state.pull == 4'd0;
+        mode_centre <= !current_invalid && peak_strong && (state.locked ? peak_far : edge_peak);
         mode_lose <= !current_invalid && state.locked && !peak_strong && weak_next >= 5'(lose_count);
         report_match <= !current_invalid && state.locked && entry_match;
         if (!current_invalid && state.locked) begin
@@ -783,7 +795,7 @@ module helmsman_track
             fll_dot <= 23'(product_hold) + 23'(product);
           end
           TAG_CODE_PHASE: begin
-            delay_delta <= mode_lock ? 30'(code_error) : mode_search ? WINDOW_STEP : 30'(product_shifted);
+            delay_delta <= (mode_lock || mode_centre) ? 30'(code_error) : mode_search ? WINDOW_STEP : 30'(product_shifted);
           end
           TAG_CODE_RATE: begin
             code_rate_term <= product_shifted;
@@ -815,8 +827,8 @@ module helmsman_track
       if (code_step[1]) begin
         code_error <= (24'(lag_offset) <<< 15) + 24'(code_disc >>> 1);
       end
-      if (code_step[6] && (mode_lock || mode_strong || mode_search)) begin
-        state.code_delay <= (mode_search && search_wrap) ? SEARCH_START : delay_sum;
+      if (code_step[6] && (mode_lock || mode_strong || mode_search || mode_centre)) begin
+        state.code_delay <= (mode_search && search_wrap) ? '0 : delay_sum;
       end
       // Delay in the node's own time, modulo 2^14 chips, added in two halves
       if (code_step[7]) begin
@@ -831,14 +843,16 @@ module helmsman_track
       if (fll_final_step[2]) begin
         record_held_range <= state.held_range;
         record_held_tag <= state.held_tag;
+        record_held_valid <= state.held_valid;
         if (frame_held && (mode_lock || mode_strong || (mode_weak && !mode_lose))) begin
           state.held_range <= record_range;
-          state.held_tag <= current_frame[9:0];
+          state.held_tag <= current_frame[9:1];
+          state.held_valid <= 1'b1;
         end
       end
 
       if (code_step[7]) begin
-        if (mode_strong) begin
+        if (mode_strong && !mode_centre) begin
           state.code_rate <= (code_rate_sum > 29'sd524287) ? 20'h7FFFF
                            : (code_rate_sum < -29'sd524288) ? 20'h80000 : 20'(code_rate_sum);
         end
@@ -867,7 +881,7 @@ module helmsman_track
         carr_rate_sum <= 28'($signed(state.carr_rate)) + (mode_costas ? 28'(carr_rate_term) : 28'sd0)
                        + 28'(fll_term);
       end
-      if (fll_final_step[3] && mode_strong) begin
+      if (fll_final_step[3] && mode_strong && !mode_centre) begin
         state.carr_rate <= (carr_rate_sum > 28'sd524287) ? 20'h7FFFF
                          : (carr_rate_sum < -28'sd524288) ? 20'h80000 : 20'(carr_rate_sum);
       end
@@ -1006,13 +1020,18 @@ module helmsman_track
   assign meas_code_range = {2'b00, record_range};
   assign meas_carr_range = state.carr_phase;
   assign meas_held_range = {2'b00, record_held_range};
-  assign meas_held_tag = record_held_tag;
+  assign meas_held_tag = {record_held_tag, 1'b1};
+  assign meas_held_valid = record_held_valid;
   assign meas_locked = state.locked;
   assign meas_invalid = current_invalid;
 
   // The record's delay is final before the frequency loop's last steps
   range_before_frequency : assert property (@(posedge clk_core) disable iff (!rst_n)
     fll_final_step[1] |-> !(|code_step));
+
+  // Held frames are 79 mod 80 and frame indices wrap at a multiple of 1024, so every held tag is odd
+  held_tag_odd : assert property (@(posedge clk_core) disable iff (!rst_n)
+    fll_final_step[2] && frame_held |-> current_frame[0]);
 
   // Slot-end latency limit
   latency_limit : assert property (@(posedge clk_core) track_done |-> track_latency <= 8'(LATENCY_LIMIT));

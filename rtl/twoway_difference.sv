@@ -12,6 +12,7 @@ module twoway_difference
   input  logic                    meas_valid,
   input  logic [31:0]             meas_held_range,
   input  logic [9:0]              meas_held_tag,
+  input  logic                    meas_held_valid,
   input  logic                    meas_report,
   input  logic [7:0]              meas_report_addr,
 
@@ -37,6 +38,7 @@ module twoway_difference
 
   logic [31:0]            held_range;
   logic [9:0]             held_tag;
+  logic                   held_valid;
   logic                   read_stage1;
   logic                   compare_stage;
   logic [PEER_BITS-1:0]   report_addressee;
@@ -74,9 +76,11 @@ module twoway_difference
     if (!rst_n) begin
       held_range <= '0;
       held_tag <= '0;
+      held_valid <= 1'b0;
     end else begin
       held_range <= meas_held_range;
       held_tag <= meas_held_tag;
+      held_valid <= meas_held_valid;
     end
   end
 
@@ -114,8 +118,8 @@ module twoway_difference
     end
   end
 
-  // match addressee, frame tag and range-valid flag
-  assign report_match = (report_addressee == cfg_node_id) && (report_tag == held_tag) && report_range_valid;
+  // match addressee, frame tag and both range-valid flags
+  assign report_match = (report_addressee == cfg_node_id) && (report_tag == held_tag) && report_range_valid && held_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

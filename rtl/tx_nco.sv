@@ -206,6 +206,7 @@ module tx_nco
     .rst_n       (rst_n),
     .load        (load_code),
     .code_number (cfg_own_code),
+    .load_skip   (5'd0),
     .advance     (code_advance),
     .chip        (code_chip)
   );

@@ -35,7 +35,7 @@ All ports are in the ``clk_core`` domain.
    * - ``code_init_pos[47:0]``
      - in
      - Code position of lag 0 at the slot's first sample, chips, two's complement with 32
-       fraction bits, at most 0. Read at the slot's first sample.
+       fraction bits, at most ``LAG_COUNT``/4. Read at the slot's first sample.
    * - ``code_freq[31:0]``
      - in
      - Code advance, 2^-32 chip a sample, unsigned. Read at the slot's first sample.
@@ -80,16 +80,24 @@ x^9 + x^10 and starts at 0x3FF XOR {c, 0000}. At each step the new stage 1 is th
 feedback stages and every stage moves up by one. Chip n of the code, code(n), is G1 stage 10
 XOR G2 stage 10 after n steps, and the code repeats every 1,023 chips. Chip value 0 stands for
 +1 and 1 for -1. ``gold_generator`` (ports ``clk``, ``rst_n``, ``load``, ``code_number[5:0]``,
-``advance``, ``chip``) holds these registers. ``load`` sets the start state and takes priority
-over ``advance``, which takes one step. ``chip`` is the current chip. Its reset state is the start
-state of code 0.
+``load_skip[4:0]``, ``advance``, ``chip``, parameter ``SKIP_LIMIT``) holds these registers.
+``load`` sets the state after min(``load_skip``, ``SKIP_LIMIT``) steps from the start state and
+takes priority over ``advance``, which takes one step. ``chip`` is the current chip. Its reset
+state is the start state of code 0.
 
 Let m(j) = floor(2 x p(j)) be the half-chip index of sample j. The delay line shifts by one tap
-at every sample whose half-chip index is one more than the previous sample's. The generator
-stays at code(0) until the position crosses zero and then advances once at each later integer
-crossing. For lag k and sample j, with h = m(j) - k, the reference chip is valid when h >= 0 and
-is then code(floor(h/2) mod 1023). Lag k is thus delayed k half chips after lag 0, and the
-centre lag ``LAG_COUNT``/2 is the prompt.
+at every sample whose half-chip index is one more than the previous sample's. For lag k and
+sample j, with h = m(j) - k, the reference chip is valid when h >= 0 and is then
+code(floor(h/2) mod 1023). Lag k is thus delayed k half chips after lag 0, and the centre lag
+``LAG_COUNT``/2 is the prompt.
+
+A start below zero loads the generator with code(0), which it keeps until the position crosses
+zero, and leaves every tap empty. It then advances once at each later integer crossing. A start
+p(0) from 0 to ``LAG_COUNT``/4 chips lies inside the code. The generator is then loaded with
+code(floor(p(0))), tap 0 is valid at once, and taps 1 to m(0) are filled with the chips that lag 0
+would have had before, tap k with code(floor((m(0) - k)/2)). The taps above m(0) start empty. The
+first ``LAG_COUNT``/4 chips of every code follow from its start state, so the fill takes no extra
+cycle. Both cases give the reference above from the first sample on.
 
 Accumulation
 ------------
@@ -147,4 +155,4 @@ and readout registers, and ``dump`` is 0. A slot that the time base restarts bef
 integrated sample gives no ``dump``, and the next first sample starts from zero. Samples that
 arrive after a reset and before the next first sample accumulate against an empty delay line.
 The front end marks them invalid, and their results are not specified. A ``code_init_pos`` above
-zero is outside this specification.
+``LAG_COUNT``/4 chips is outside this specification, and an assertion checks that it never comes.

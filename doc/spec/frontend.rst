@@ -259,6 +259,13 @@ capture. An entry is 37 bits.
    * - 0
      - integrate
 
+Samples that arrive while the write side is in a unit reset are not written. Once the write side
+is ready the FIFO never fills, because the read side leaves the unit reset at most a few
+``clk_core`` cycles after the write side, and the core pops faster than the ADC writes. An
+assertion checks that no sample reaches a ready write side while the FIFO is full. It takes the
+ready flag sampled at the same edge as the full flag, because ``wr_full`` is 1 at every edge
+before ``wr_ready`` rises.
+
 The frame index and ``sample_count`` of each slot's first sample are held in the sample domain
 from the write of that first sample until the next slot's first sample. The core copies them
 when the first sample reaches the output stage. They are stable then, because the core reads

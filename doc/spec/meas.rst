@@ -52,10 +52,11 @@ All ports are in the ``clk_core`` domain. A pulse is high for exactly one cycle.
        ``meas_invalid``
      - in
      - Record fields, valid with ``meas_valid``. They are copied into the ring entry (see `Ring entry`_).
-   * - ``meas_held_range[31:0]``, ``meas_held_tag[9:0]``
+   * - ``meas_held_range[31:0]``, ``meas_held_tag[9:0]``, ``meas_held_valid``
      - in
      - Code pseudorange of the peer that this node held before this slot's update, from the last frame with index mod
-       80 = 79, and that frame's index mod 1024.
+       80 = 79, and that frame's index mod 1024. ``meas_held_valid`` is 0 while no range has been held for the peer
+       since the datapath reset, and the range and tag then have no meaning.
    * - ``meas_report``, ``meas_report_addr[7:0]``
      - in
      - A report from the peer was written in this slot, at this report memory address.
@@ -210,7 +211,8 @@ these hold:
 
 * the addressee field [63:58] equals ``cfg_node_id``,
 * the frame tag field [57:48] equals ``meas_held_tag``,
-* the range-valid bit [32] is 1.
+* the range-valid bit [32] is 1,
+* ``meas_held_valid`` is 1.
 
 The reserved field [47:33] is not checked. The difference is
 

@@ -182,9 +182,13 @@ complement. Delays are in 2^-16 chip, rates in 2^-32 chip or cycle a sample.
    * - 154:125
      - ``held_range``
      - Held code pseudorange in the node's own time, 14.16 chips (see `Held range`_).
-   * - 164:155
+   * - 155
+     - ``held_valid``
+     - A range has been held since the state was last cleared.
+   * - 164:156
      - ``held_tag``
-     - Frame index mod 1024 of the held range.
+     - Bits 9:1 of the frame index mod 1024 of the held range. Bit 0 is not stored, because it is
+       always 1 (see `Held range`_).
    * - 243:165
      - ``history``
      - The 79 most recent message bits, newest in bit 165.
@@ -205,7 +209,8 @@ complement. Delays are in 2^-16 chip, rates in 2^-32 chip or cycle a sample.
      - Remaining strong slots with the frequency loop alone.
 
 A peer whose state has not been written since the last datapath reset is taken to be all zeros, so it
-starts in the search at delay 0. The memories themselves keep their contents over a reset.
+starts in the search at delay 0 and holds no range. The memories themselves keep their contents over a
+reset.
 
 Set-up of the next slot
 -----------------------
@@ -239,7 +244,12 @@ Here x >> k is the floor of x / 2^k. The unit then presents
    code_number     = n
 
 and raises ``slot_active``. ``code_init_pos`` places lag ``LAG_COUNT``/2 at delay D, so lag k sees
-D - ``LAG_COUNT``/4 + k/2 chips. ``slot_active`` falls at the start of each set-up and stays low when
+D - ``LAG_COUNT``/4 + k/2 chips. For D below ``LAG_COUNT``/4 chips ``code_init_pos`` is positive, at
+most ``LAG_COUNT``/4 chips, and the correlator bank starts the lags below k = 2 x (``LAG_COUNT``/4 - D)
+inside the code (see the bank's `Code replica` section). The relation therefore holds for every D,
+and lags with a delay below 0 see only chips that no peer has sent.
+
+``slot_active`` falls at the start of each set-up and stays low when
 slot n is not tracked. The set-up values hold until the update that follows slot n's last integrated
 sample.
 
@@ -307,17 +317,36 @@ the case.
    * - Case
      - Update
    * - Not locked, weak
-     - Search. delay += ``LAG_COUNT``/2 chips, or becomes ``LAG_COUNT``/4 chips when the new delay's
-       integer part exceeds ``search_steps`` x ``LAG_COUNT``/2.
-   * - Not locked, strong
+     - Search. delay += ``LAG_COUNT``/2 chips, or becomes 0 when the new delay's integer part exceeds
+       ``search_steps`` x ``LAG_COUNT``/2.
+   * - Not locked, strong, peak at lag 0 or ``LAG_COUNT`` - 1
+     - Centre. delay += e\ :sub:`c`, and the peer stays unlocked.
+   * - Not locked, strong, any other peak
      - Lock. delay += e\ :sub:`c`, ``locked`` = 1, ``weak`` = 0, ``pull`` = ``pull_slots``.
-   * - Locked, strong
+   * - Locked, strong, peak within one lag of lag ``LAG_COUNT``/2
      - Track. The code loop and the carrier rate are updated as below, ``weak`` = 0, and ``pull`` counts
        down to 0. The Costas terms apply only when ``pull`` was 0 at the start of the update.
+   * - Locked, strong, peak further from lag ``LAG_COUNT``/2
+     - Re-centre. delay += e\ :sub:`c`, ``weak`` = 0, and ``pull`` counts down to 0. The code rate and
+       the carrier phase and rate are left alone.
    * - Locked, weak
      - Coast. ``weak`` counts up to 15. When it reaches ``lose_count``, ``locked`` and ``weak`` are cleared.
 
-In a tracked strong slot, with (m1, s1) to (m4, s4) the fields ``code_phase``, ``code_rate``,
+A fresh peer searches the windows centred at j x ``LAG_COUNT``/2 chips for j = 0 to R, with R =
+``search_steps``, one window a slot, and then starts again at 0. Every pass thus visits the same R + 1
+windows, which cover delays from 0 to (R + 1/2) x ``LAG_COUNT``/2 chips. With R = 1 the search
+alternates between the windows at 0 and at ``LAG_COUNT``/2 chips, and R = 0 keeps it at 0. A search
+that follows a loss of lock or a centring steps on from the delay it has, and it is back on the grid
+after its next wrap.
+
+A peak at the window's edge has no early or late lag, so its code error can be half a chip off. The
+centring case puts it near the middle of the window first, and the peer locks in its next strong slot
+with the early-late correction. Likewise a tracked peak more than one lag from the centre moves the
+window onto itself at once. The loop gains and the frequency discriminator, which works on the centre
+lag, only hold near the peak, and a multi-chip error fed through the code rate would take many frames
+to decay.
+
+In a tracked slot (the Track case), with (m1, s1) to (m4, s4) the fields ``code_phase``, ``code_rate``,
 ``carr_phase`` and ``carr_rate`` and s5 = ``fll_shift``::
 
    delay     = (delay + ((e_c x (8 + m1)) >> (s1 + 3))) mod 2^30
@@ -371,7 +400,9 @@ Held range
 ----------
 
 In a valid slot whose frame index is 79 mod 80, and after which the peer is locked, the unit stores R
-of the slot in ``held_range`` and the frame index mod 1024 in ``held_tag``. The slot's measurement
+of the slot in ``held_range`` and the frame index mod 1024 in ``held_tag``, and sets ``held_valid``.
+The frame index of such a slot is odd, and frame indices wrap at 61,440, a multiple of 1024, so every
+held tag is odd. An assertion checks this. The slot's measurement
 record still carries the held range and tag from before this update. So the record of the slot in
 frame 80k + 79, in which a peer's entry that started in frame 80k is completed, carries the range held
 in frame 80k - 1, which is the frame that the entry's tag names.
@@ -393,8 +424,9 @@ Every tracked slot whose update starts gives one record, valid while ``meas_vali
      - R of the delay after the update, unsigned 16.16 chips (bits 31:30 are 0).
    * - ``meas_carr_range``
      - phase after the update, 16.16 cycles.
-   * - ``meas_held_range``, ``meas_held_tag``
-     - ``held_range`` (bits 31:30 are 0) and ``held_tag`` from before the update.
+   * - ``meas_held_range``, ``meas_held_tag``, ``meas_held_valid``
+     - ``held_range`` (bits 31:30 are 0), ``held_tag`` (bit 0 is 1) and ``held_valid`` from before the
+       update.
    * - ``meas_locked``
      - ``locked`` after the update.
    * - ``meas_invalid``
