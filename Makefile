@@ -20,7 +20,7 @@ PDN_DB := $(FLOW)/pdn/helmsman_chip.odb
 PLACE_DB := $(FLOW)/place/helmsman_chip.odb
 PLACE_DEF := $(FLOW)/place/helmsman_chip.def
 
-.PHONY: all synth floorplan place cts clock-report route eco fill gds layout timing timing-cts early equivalence check-floorplan test-check-floorplan image clean bench ci FORCE
+.PHONY: all synth floorplan place cts clock-report route eco fill gds layout timing timing-cts early equivalence check-floorplan test-check-floorplan image clean bench ci check-model export signoff FORCE
 all: place timing check-floorplan
 
 # Refresh a stamp only when the sums of its inputs change
@@ -122,18 +122,22 @@ $(FILL_DB): $(STAMPS)/fill.sums
 	@grep -E "^fill:" $(FLOW)/logs/fill.log
 fill: $(FILL_DB)
 
-# Final DEF and GDS: cells, pads, bond pads and SRAMs merged by KLayout, then the kit's seal ring round the die
+# Final DEF and GDS: cells, pads, bond pads and SRAMs merged by KLayout, the kit's seal ring round the die, then
+# Activ and GatPoly fill in the room that no cell covers
 FINAL_DEF := $(FLOW)/final/helmsman_chip.def
 FINAL_GDS := $(FLOW)/final/helmsman_chip.gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-DIE_SIDE = $(shell echo 'source flow/config.tcl; puts $$die_side' | tclsh)
-$(FINAL_GDS): $(FILL_DB) flow/gds.py
+LAYOUT_SIZES = $(shell echo 'source flow/config.tcl; puts "$$die_side $$core_margin $$keepout_side"' | tclsh)
+$(FINAL_GDS): $(FILL_DB) flow/gds.py flow/gds_fill.py flow/config.tcl
 	@mkdir -p $(FLOW)/final
 	cp $(FLOW)/fill/helmsman_chip.def $(FINAL_DEF)
 	$(call run_stage,gds_merge,klayout -b -r flow/gds.py -rd source=$(FINAL_DEF) -rd target=$(FLOW)/final/helmsman_chip_merged.gds)
 	$(call run_stage,gds_seal,PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	    -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) -rd input=$(FLOW)/final/helmsman_chip_merged.gds -rd output=$@)
-	@grep "^gds:" $(FLOW)/logs/gds_merge.log
+	    -rd width=$(word 1,$(LAYOUT_SIZES)) -rd height=$(word 1,$(LAYOUT_SIZES)) \
+	    -rd input=$(FLOW)/final/helmsman_chip_merged.gds -rd output=$(FLOW)/final/helmsman_chip_sealed.gds)
+	$(call run_stage,gds_fill,klayout -b -r flow/gds_fill.py -rd source=$(FLOW)/final/helmsman_chip_sealed.gds -rd target=$@ \
+	    -rd core_low=$(word 2,$(LAYOUT_SIZES)) -rd keepout_side=$(word 3,$(LAYOUT_SIZES)))
+	@grep -h "^gds" $(FLOW)/logs/gds_merge.log $(FLOW)/logs/gds_fill.log
 gds: $(FINAL_GDS)
 
 # Picture of the routed chip
@@ -183,7 +187,7 @@ clean:
 
 # Sign-off command: the bench and design checks on the RTL
 bench:
-	$(SIGNOFF) run signoff/helmsman.toml --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run signoff/helmsman.toml --only lock,design,bench,mutants --out build/signoff/bench -j 6
 
 # Continuous integration: bench, flow through placement, equivalence, constraints and floorplan
 ci: bench check-model place timing equivalence early check-floorplan test-check-floorplan
@@ -196,3 +200,15 @@ check-model:
 	  tb/helmsman_model_tb.sv > build/model/build.log 2>&1 || { tail -20 build/model/build.log; exit 1; }
 	build/model/obj/Vhelmsman_model_tb | tee build/model/run.log | grep -v "^-"
 	@tail -1 build/model/run.log | grep -q "BENCH PASS" || grep -q "^BENCH PASS" build/model/run.log
+
+# Database for the sign-off command, read from the final DEF with every view, pads and bond pads included
+FINAL_DB := $(FLOW)/final/helmsman_chip.odb
+$(FINAL_DB): $(FINAL_GDS) scripts/export_db.tcl flow/setup.tcl
+	$(call run_stage,export,EXPORT_DEF=$(FINAL_DEF) EXPORT_DB=$@ $(VIEW_RUN) scripts/export_db.tcl)
+export: $(FINAL_DB)
+
+# Whole sign-off from a clean checkout: layout to GDS, the sign-off command, then the project's checks
+signoff: $(FINAL_DB) layout
+	$(SIGNOFF) run signoff/helmsman.toml --out build/signoff/helmsman -j 8 | tee build/signoff_run.log
+	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/signoff_run.log
+	$(MAKE) checks test-checks

@@ -1,19 +1,116 @@
-# Helmsman timing fixes on the routed layout
+# Helmsman repairs on the routed layout
 
 source flow/setup.tcl
 load_stage route
+set_thread_count $::env(FLOW_THREADS)
 set ::clock_tree_built 1
 read_mode func
-estimate_parasitics -global_routing
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc um {value} { global dbu; expr {$value / double($dbu)} }
 
-# Repair what the routed layout still misses, then route the changed nets again
-global_route -start_incremental
+# Clear the supply cuts that crowd the ring's corners
+# Where a supply pad's strap meets the core ring at a ring corner, the strap's own TopVia2 array runs into the
+# array that the grid builder put there, and the router reports cut spacing between the two. The strap's cuts
+# within 1.1 um of the grid builder's array are taken out; the rest of each strap array still joins the ring.
+set spacing [expr {round(1.1 * $dbu)}]
+set removed 0
+foreach name {VDD VSS} {
+    set arrays {}
+    set cuts {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            if {[$box getBlockVia] ne "NULL"} { lappend arrays [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[[$box getBlockVia] getTopLayer] getName]] }
+            if {[$box getTechVia] ne "NULL" && [[$box getTechVia] getName] eq "TopVia2EWNS"} { lappend cuts $box }
+        }
+    }
+    foreach box $cuts {
+        foreach array $arrays {
+            lassign $array x1 y1 x2 y2 top
+            if {$top ne "TopMetal2"} continue
+            if {[$box xMax] + $spacing > $x1 && [$box xMin] - $spacing < $x2 && [$box yMax] + $spacing > $y1 && [$box yMin] - $spacing < $y2} {
+                odb::dbSBox_destroy $box
+                incr removed
+                break
+            }
+        }
+    }
+}
+puts "eco: $removed strap cuts taken out beside the ring's via arrays"
+
+# Extract the routed wires
+set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+proc extract {} {
+    global rules build
+    extract_parasitics -ext_model_file $rules
+    file mkdir $build/eco
+    write_spef $build/eco/helmsman_chip.spef
+    read_spef $build/eco/helmsman_chip.spef
+}
+extract
+
+# Ask more hold margin at the macros, as before routing
+set_macro_hold_margin
+
+# Find what is left: setup, hold away from the DAC pads, and router violations
+# Hold at the DAC pads is balanced by hand and judged with one corner loaded, since a session with both corners
+# mixes them in the forwarded clock's latency.
+proc router_violations {} {
+    global build
+    drt::check_drc -output_file $build/route/drc_check.rpt
+    set count 0
+    set report [open $build/route/drc_check.rpt]
+    foreach line [split [read $report] "\n"] { if {[string match "violation type*" $line]} { incr count } }
+    close $report
+    return $count
+}
+proc worst_hold {} {
+    set worst 1.0
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -sort_by_slack] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {[string match dac_data* $endpoint]} continue
+        set worst [expr {min($worst, [get_property $path slack])}]
+        break
+    }
+    return $worst
+}
+set setup [sta::worst_slack -max]
+set hold [worst_hold]
+set violations [router_violations]
+puts [format "eco: routed layout, setup %.3f ns, hold %.3f ns, %s router violations" $setup $hold $violations]
+
+# Repair limits and timing on the extracted wires, with the new cells placed in place of fill, then route the
+# touched nets again. Limits are repaired in every round, since routed wires can load a driver past them, with
+# a tenth kept in hand for the slow corner's maximum RC, which lies about that far above the nominal extraction.
 remove_fillers
-repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+repair_design -cap_margin 10 -slew_margin 10
+if {$setup < 0.0} { repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_buffer_removal }
+if {[worst_hold] < 0.0} { repair_timing -hold -hold_margin 0.02 }
 detailed_placement
 global_route -end_incremental
-detailed_route
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_supplies
+detailed_route -output_drc $build/route/drc_eco.rpt -verbose 1
+extract
+set setup [sta::worst_slack -max]
+set hold [worst_hold]
+set violations [router_violations]
+set antennas [check_antennas]
+puts [format "eco: after repair, setup %.3f ns, hold %.3f ns, %s router violations, %s antenna violations" $setup $hold $violations $antennas]
+
+set decap_area 0.0
+set fill_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match sg13g2_decap_* [$master getName]]} { set decap_area [expr {$decap_area + $area}] }
+    if {[string match sg13g2_fill_* [$master getName]]} { set fill_area [expr {$fill_area + $area}] }
+}
+puts [format "eco: decap %.0f um2, fill %.0f um2, decap share %.1f%%" $decap_area $fill_area [expr {100.0 * $decap_area / ($decap_area + $fill_area)}]]
+
 connect_supplies
 save_stage eco
+write_verilog $build/eco/helmsman_chip.v

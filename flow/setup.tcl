@@ -101,6 +101,21 @@ proc save_stage {stage} {
     puts "flow: saved $stage"
 }
 
+# Ask 0.1 ns more hold margin into the macros
+# The kit's SRAMs need more hold margin than the flow's repairs keep elsewhere, so their clock pins get a hold
+# uncertainty of 0.15 ns in place of the constraints' 0.05 ns; the constraints themselves stay as they are.
+proc set_macro_hold_margin {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[string match *CLK [[$iterm getMTerm] getName]]} { lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] }
+        }
+    }
+    set_clock_uncertainty -hold 0.15 $pins
+    puts "flow: hold uncertainty 0.15 ns on [llength $pins] macro clock pins"
+}
+
 # Read a mode's constraints
 proc read_mode {mode} {
     read_sdc constraints/$mode.sdc

@@ -6,7 +6,7 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/helmsman_chip.v"
-def = "build/flow/place/helmsman_chip.def"
+odb = "build/flow/final/helmsman_chip.odb"
 gds = "build/flow/final/helmsman_chip.gds"
 
 # pad libraries per corner
