@@ -93,7 +93,8 @@
    "+test=workload",
    "+test=track",
    "+test=twoway",
-   "+test=frame"
+   "+test=frame",
+   "+test=lags"
   ]
  },
  "spec": "doc/specification.rst",

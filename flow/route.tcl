@@ -112,7 +112,7 @@ for {set group 0} {$group < max($group_count, [llength $spots])} {incr group} {
     foreach {kind pins master pin} [list low $low_pins sg13g2_tielo L_LO high $high_pins sg13g2_tiehi L_HI] {
         for {set first 0} {$first < [llength $pins]} {incr first 8} {
             set tie [add_cell $master spare_${group}_tie${kind}_$first $x [expr {$y + 4.0}]]
-            set net [odb::dbNet_create $block spare_${group}_tie${kind}_$first]
+            set net [odb::dbNet_create $block spare_${group}_tie${kind}_net_$first]
             [$tie findITerm $pin] connect $net
             foreach iterm [lrange $pins $first [expr {$first + 7}]] { $iterm connect $net }
         }

@@ -256,6 +256,9 @@ module helmsman_tb;
   // The DAC takes transmit sample k this many sample periods after received sample k is captured
   localparam int TX_DAC_LATENCY = 3;
 
+  // Code rate of 0.3009 chip a sample for the transmit phase check
+  localparam logic [31:0] TX_CODE_FREQ = 32'h4D06_CC93;
+
   longint count_base;
   longint frame_zero;
   longint pps_sample;
@@ -265,6 +268,20 @@ module helmsman_tb;
     @(posedge adc_clk);
     #5.0;
     edge_sample = now_sample();
+    pps_in = 1;
+    #200.0;
+    pps_in = 0;
+  endtask
+
+  // Two rises a number of sample periods apart, each held high for half the spacing
+  task automatic pulse_pps_pair(input int spacing, output longint edge_sample);
+    @(posedge adc_clk);
+    #5.0;
+    edge_sample = now_sample();
+    pps_in = 1;
+    #(SAMPLE_PERIOD_NS * real'(spacing) / 2.0);
+    pps_in = 0;
+    #(SAMPLE_PERIOD_NS * real'(spacing) / 2.0);
     pps_in = 1;
     #200.0;
     pps_in = 0;
@@ -684,7 +701,35 @@ module helmsman_tb;
       check((count - first_time) % slot_len == 0 && count >= first_time,
             $sformatf("TIME %0d after %0d is not a slot start", count, first_time));
     end
+
+    // A rise five sample periods after a stamped one falls inside the stamp handshake
+    $display("%t smoke: PPS rise during the stamp handshake", $realtime);
+    pulse_pps_pair(5, first);
+    #500.0;
+    read_pps(count);
+    wait_samples(200 + random.below(50));
+    pulse_pps(second);
+    #500.0;
+    read_pps(first_time);
+    check(first_time - count == second - first,
+          $sformatf("PPS stamps %0d apart, edges %0d: a rise inside the handshake was stamped", first_time - count,
+                    second - first));
+
+    // The synchronizer is cleared by the reset, so a level that is high at the release is a
+    // rise seen at the first edge after it, which captures sample 0
+    $display("%t smoke: PPS high across a sample path reset", $realtime);
+    write_ctrl(ctrl | 32'h8);
+    pps_in = 1;
+    #300.0;
+    write_ctrl(ctrl & ~32'h8);
+    #1000.0;
+    pps_in = 0;
+    #500.0;
+    read_pps(count);
+    check(count == PPS_LATENCY, $sformatf("PPS stamp %0d for a level high at the sample reset release, expected %0d",
+                                          count, PPS_LATENCY));
     write_ctrl(32'h0);
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
 
     $display("%t smoke: transmit burst", $realtime);
     write_register(REG_CTRL, 32'h0);
@@ -702,6 +747,21 @@ module helmsman_tb;
     expect_register(REG_STATUS, 32'h41, 32'h0, "STATUS.time_lost and tx_underrun");
     dac.pause();
     write_ctrl(32'h0);
+
+    // Off the nominal rate the burst positions pass just above chip boundaries, so every chip
+    // shows an error in the low bits of the transmit code phase
+    $display("%t smoke: transmit bursts at code rate %h", $realtime, TX_CODE_FREQ);
+    write_register(REG_CODE_FREQ, TX_CODE_FREQ);
+    dac.code_freq = TX_CODE_FREQ;
+    first = dac.bursts;
+    dac.resume();
+    write_ctrl(32'h3);
+    wait_samples(frame_len() + slot_len);
+    check(dac.bursts > first, $sformatf("no burst at code rate %h", TX_CODE_FREQ));
+    dac.pause();
+    write_ctrl(32'h0);
+    write_register(REG_CODE_FREQ, CODE_FREQ_NOMINAL);
+    dac.code_freq = CODE_FREQ_NOMINAL;
     check(miso_errors == 0, $sformatf("%0d samples of spi_miso high outside a read", miso_errors));
   endtask
 
@@ -727,10 +787,17 @@ module helmsman_tb;
     dac.resume();
   endtask
 
-  // Entries of slots that overlap a window must be marked invalid
-  task automatic check_interrupted_entries(input longint window_start, input longint window_end, input string name);
+  // The receive FIFO is ready again within this many sample periods of a reset release
+  localparam int FIFO_RECOVERY = 16;
+
+  // Entries of slots that overlap a window must be marked invalid, and every slot that starts
+  // once the FIFO has recovered is valid, the first one included
+  task automatic check_interrupted_entries(input longint window_start, input longint window_end, input string name,
+                                           input bit expect_next = 0);
     ring_entry_t entry;
     longint start;
+    bit next_seen;
+    next_seen = 0;
     while (entries.size() > 0) begin
       entry = entries.pop_front();
       if (entry_kind(entry))
@@ -738,14 +805,50 @@ module helmsman_tb;
       start = bench_of_count(longint'(entry.word[1]));
       if (start + int_len > window_start && start <= window_end) begin
         check(entry_invalid(entry), $sformatf("%s: entry of an interrupted slot is valid: %s", name, entry_text(entry)));
-      end else if (start > window_end + slot_len) begin
+      end else if (start > window_end + FIFO_RECOVERY) begin
         check(!entry_invalid(entry), $sformatf("%s: entry after the reset is invalid: %s", name, entry_text(entry)));
+        if (start <= window_end + slot_len)
+          next_seen = 1;
       end
     end
+    if (expect_next)
+      check(next_seen, $sformatf("%s: no entry for the slot after the release", name));
   endtask
+
+  // First entries of peers 1 and 2 after a sample path reset, with no signal on the air. Slot 0
+  // may still use a set-up made before the reset, so it is left out. The ring was read empty in
+  // a later frame than 0, so the only entries of frame 0 are those of the new frame 0, and the
+  // own burst that the caller waited for ends after them.
+  task automatic check_stale_entries(input string name);
+    ring_entry_t entry;
+    logic [31:0] pointers;
+    bit seen[3];
+    int count;
+    wait_samples(slot_len / 4);
+    seen = '{0, 0, 0};
+    read_register(REG_RING_PTR, pointers);
+    count = pointers[16] ? 0 : int'(8'(pointers[15:8] - pointers[7:0]));
+    if (!pointers[16] && count == 0)
+      count = 256;
+    repeat (count) begin
+      read_register(REG_RING_DATA0, entry.word[0]);
+      read_register(REG_RING_DATA3, entry.word[3]);
+      if (entry_kind(entry) || entry_frame(entry) != 0 || entry_peer(entry) == 0 || entry_peer(entry) > 2)
+        continue;
+      seen[entry_peer(entry)] = 1;
+      check(!entry_locked(entry), $sformatf("%s: peer %0d not searching after sample_count restarted: word 0 %h", name,
+                                            entry_peer(entry), entry.word[0]));
+    end
+    check(seen[1] && seen[2], $sformatf("%s: no entries of peers 1 and 2 in frame 0", name));
+  endtask
+
+  // Write of the datapath reset ahead of a slot start: set about 13 samples into the slot and
+  // released about 100 samples into it
+  localparam int RESET_LEAD = 68;
 
   // Resets alone and together, swept over the clock phases, with the transmit delay after each
   task automatic test_resets();
+    longint slot_zero;
     longint baseline;
     longint delay;
     longint count;
@@ -774,11 +877,14 @@ module helmsman_tb;
     drain_ring();
     entries.delete();
 
-    // Sample path reset alone
+    // Sample path reset alone. The peers go off the air with the first one: sample_count
+    // restarts, so every peer's elapsed count is stale and its first slot after the reset must
+    // search.
     for (int k = 0; k < steps; k++) begin
       phase = real'(k) * SAMPLE_PERIOD_NS / real'(steps) + 0.37 * random.uniform();
       $display("%t resets: rst_sample at phase %0.2f ns", $realtime, phase);
       write_register(REG_STATUS, 32'hFFFF_FFFF);
+      adc.clear_peers();
       soft_reset(32'h8, phase);
       release_sample = now_sample();
       read_time(count);
@@ -787,15 +893,22 @@ module helmsman_tb;
       expect_register(REG_STATUS, 32'h1, 32'h1, "STATUS.time_lost after rst_sample");
       measure_tx_delay(delay);
       check(delay == baseline, $sformatf("transmit delay %0d after rst_sample, %0d before", delay, baseline));
+      if (k == 0)
+        check_stale_entries("rst_sample");
     end
 
-    // Datapath reset alone
+    // Datapath reset alone, released in the integration of slot 0, so that slot 1 is set up
+    // at once and its first sample is the first after the lost ones
     for (int k = 0; k < steps; k++) begin
       phase = real'(k) * SAMPLE_PERIOD_NS / real'(steps) + 0.37 * random.uniform();
       $display("%t resets: rst_datapath at phase %0.2f ns", $realtime, phase);
       drain_ring();
       entries.delete();
       write_register(REG_STATUS, 32'hFFFF_FFFF);
+      slot_zero = dac.burst_starts[dac.burst_starts.size() - 1] - baseline + longint'(slot_len);
+      while (slot_zero - RESET_LEAD < now_sample() + 4)
+        slot_zero += longint'(frame_len());
+      wait_until_sample(slot_zero - RESET_LEAD);
       reset_sample = now_sample();
       soft_reset(32'h10, phase);
       release_sample = now_sample();
@@ -804,7 +917,7 @@ module helmsman_tb;
       check(delay == baseline, $sformatf("transmit delay %0d after rst_datapath, %0d before", delay, baseline));
       wait_samples(frame_len() + slot_len);
       drain_ring();
-      check_interrupted_entries(reset_sample, release_sample, "rst_datapath");
+      check_interrupted_entries(reset_sample, release_sample, "rst_datapath", 1);
     end
 
     // Both soft resets together
@@ -987,6 +1100,10 @@ module helmsman_tb;
     chip_reset(250.0);
     configure(65, 256, 192, 64, 9, 9, '1, 32'h0100_0000);
     configure_tracking(2);
+
+    // With nothing on the air every lag sums exactly zero, so no slot is strong even at a
+    // threshold of zero and no entry may be locked
+    write_register(REG_ACQ, acq_value(0, 2));
     dac.resume();
     start_time_base(32'h2);
 
@@ -1003,6 +1120,7 @@ module helmsman_tb;
       read_register(7'(REG_RING_DATA0 + k), entry.word[k]);
     start = slot_start_of(entry_frame(entry), entry_peer(entry));
     check(bench_of_count(longint'(entry.word[1])) == start, $sformatf("snapshot words disagree: %s", entry_text(entry)));
+    check(!entry_locked(entry), $sformatf("locked without a signal: %s", entry_text(entry)));
 
     $display("%t ring: entries in order after the overrun", $realtime);
     write_register(REG_PEER_EN_LO, 32'h1);
@@ -1012,6 +1130,7 @@ module helmsman_tb;
     read_register(REG_RING_PTR, pointers);
     while (!pointers[16] && count < 16) begin
       read_entry(entry);
+      check(!entry_locked(entry), $sformatf("locked without a signal: %s", entry_text(entry)));
       if (!entry_kind(entry) && !entry_kind(previous))
         check(entry.word[1] - previous.word[1] < 32'(frame_len() * 2) && entry.word[1] != previous.word[1],
               $sformatf("entry out of order: %s after %s", entry_text(entry), entry_text(previous)));
@@ -1020,6 +1139,18 @@ module helmsman_tb;
       read_register(REG_RING_PTR, pointers);
     end
     check(count == 16, $sformatf("only %0d entries read after the overrun", count));
+
+    // Read on into frame 1, whose windows start below the code and leave the lags an odd
+    // number of contributions
+    count = 0;
+    for (int k = 0; k < 64 && count < 2; k++) begin
+      read_register(REG_RING_DATA0, entry.word[0]);
+      read_register(REG_RING_DATA3, entry.word[3]);
+      check(!entry_locked(entry), $sformatf("locked without a signal: word 0 %h", entry.word[0]));
+      if (entry_frame(entry) >= 1)
+        count++;
+    end
+    check(count == 2, "no entries of frame 1 after the overrun");
     write_register(REG_STATUS, 32'h2);
     wait_samples(8 * slot_len);
     expect_register(REG_STATUS, 32'h2, 32'h0, "STATUS.ring_overrun once the reader keeps up");
@@ -1136,6 +1267,56 @@ module helmsman_tb;
     check_peer_entries(1, 4, 1, "track peer 1, 180 degrees");
     check_peer_entries(2, 4, 0, "track peer 2, 0 degrees");
     dac.pause();
+    write_ctrl(32'h0);
+  endtask
+
+  // Acquisition at every lag. The peers come on the air after frame 0, in which every peer
+  // searches the window around 0 chips, and peer p sits on lag 2p - 1 of the next window, 8 to
+  // 23.5 chips. Every lag from 0 to 30 is then the peak or a neighbour of one peer, and the lock
+  // slot's pseudorange comes from the peak lag and its two neighbours alone.
+  task automatic test_lags();
+    int lag;
+    ring_entry_t entry;
+    bit found;
+    watchdog_ns = 1.0e6;
+
+    chip_reset(250.0);
+    configure(16, 256, 192, 0, 0, 0, 64'hFFFE, 32'h0100_0000);
+    configure_tracking(2);
+    start_time_base(32'h0);
+    wait_until_sample(slot_start_of(1, 0));
+    for (int p = 1; p < 16; p++)
+      void'(add_peer(p, real'(LAG_COUNT / 4) + real'(2 * p - 1) / 2.0, 0.0, 9.0));
+
+    // Read the search entries of frame 0 while frame 1 runs
+    wait_until_sample(slot_start_of(1, 1));
+    for (int p = 1; p < 16; p++) begin
+      read_register(REG_RING_DATA0, entry.word[0]);
+      read_register(REG_RING_DATA3, entry.word[3]);
+      check(entry_frame(entry) == 0 && !entry_locked(entry), $sformatf("entry in frame 0: word 0 %h", entry.word[0]));
+    end
+    wait_until_sample(slot_start_of(2, 1));
+    drain_ring();
+    sort_entries();
+
+    // Check the first locked entry of each peer
+    for (int p = 1; p < 16; p++) begin
+      lag = 2 * p - 1;
+      found = 0;
+      foreach (by_peer[p][frame]) begin
+        entry = by_peer[p][frame];
+        if (found || !entry_locked(entry))
+          continue;
+        found = 1;
+        $display("%t lags: peer %0d on lag %0d locked in frame %0d, code pseudorange %0.4f, model %0.4f", $realtime, p,
+                 lag, frame, fixed_16_16(entry.word[2]), expected_code_range(p, frame));
+        check(frame == 1, $sformatf("peer %0d on lag %0d locked in frame %0d, expected 1", p, lag, frame));
+        check(code_range_error(entry) < code_tolerance && code_range_error(entry) > -code_tolerance,
+              $sformatf("peer %0d on lag %0d: code pseudorange %0.4f at lock, model %0.4f", p, lag,
+                        fixed_16_16(entry.word[2]), expected_code_range(p, frame)));
+      end
+      check(found, $sformatf("peer %0d on lag %0d never locked", p, lag));
+    end
     write_ctrl(32'h0);
   endtask
 
@@ -1265,10 +1446,19 @@ module helmsman_tb;
     peers[3].messages.push_back('{start_frame: 80, bits: message_frame(report_data(2, 79, reported[3]))});
     peers[4].messages.push_back('{start_frame: 80, bits: message_frame(report_data(9, 79, reported[4]))});
 
+    // The addressee scan at the start of frame 158 starts after peer 0 and sees only peer 20
+    // enabled above it, so the next report goes to peer 20. PEER_EN is restored before slot 1 is
+    // set up.
+    wait_until_sample(slot_start_of(157, 0));
+    stop_reader();
+    wait_until_sample(slot_start_of(157, 4) + 8);
+    write_register(REG_PEER_EN_LO, 32'h0010_0001);
+    wait_until_sample(slot_start_of(158, 0) + 8);
+    write_register(REG_PEER_EN_LO, peer_enable[31:0]);
+
     // Steering on before the updates. The hold stops each limit within a few samples, so the
     // limits show in the code start S of the bursts that follow.
     wait_until_sample(slot_start_of(159, 0));
-    stop_reader();
     write_ctrl(ctrl | 32'h40);
     dac.steered = 1;
 
@@ -1357,6 +1547,13 @@ module helmsman_tb;
     check(decoded === expected, $sformatf("second transmitted message %h, expected %h", decoded, expected));
     check(dac.steered_bursts > 0 && dac.steered_errors == 0,
           $sformatf("%0d steered bursts, %0d without a valid code sequence", dac.steered_bursts, dac.steered_errors));
+
+    // Check the sync word and addressee of the third message
+    wait_until_sample(slot_start_of(173, own_slot + 1) + 2 * TX_DAC_LATENCY);
+    expected = message_frame(report_data(20, 159, 32'h0, 0));
+    decoded = transmitted_message(160);
+    check(decoded[79:66] === expected[79:66], $sformatf("third transmitted message starts %h, expected %h (addressee 20)",
+                                                        decoded[79:66], expected[79:66]));
     dac.pause();
     write_ctrl(32'h0);
   endtask
@@ -1464,6 +1661,7 @@ module helmsman_tb;
       "track": test_track();
       "twoway": test_twoway();
       "frame": test_frame();
+      "lags": test_lags();
       default: begin
         $display("bench: unknown test %s", test_name);
         errors++;
