@@ -104,6 +104,30 @@ set all_pads [lmap inst [$block getInsts] {
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $all_pads
 remove_io_rows
 
+# Move each signal port from its bond pad's TopMetal2 to the pad cell's own Metal5 pin at the bond pad edge
+# Signals stay on Metal1 to Metal5, so the port sits where the pad cell meets its bond pad.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set pad_pin {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "pad"} {
+            set pad_pin $iterm
+        }
+    }
+    if {$pad_pin eq ""} { error "floorplan: port [$bterm getName] reaches no pad" }
+    set box {}
+    foreach shape [$pad_pin getGeometries] {
+        lassign $shape layer rect
+        if {[$layer getName] eq "Metal5"} { set box $rect }
+    }
+    if {$box eq ""} { error "floorplan: pad pin of [$bterm getName] has no Metal5 shape" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
+}
+
 # Macro column against the east edge, from the north edge down, in back-to-back pairs
 set dbu [$block getDefUnits]
 proc snap {value step} { expr {floor($value / $step + 1e-6) * $step} }
