@@ -41,7 +41,7 @@ passes.
      - Differential encoding against the peer's previous prompt sign, and entries framed by a
        sync word and a CRC-8. An entry is stored only when both match.
      - |track|, peer locked at 180 degrees with a phase slip inside an entry
-     - open
+     - shown
    * - DR-02
      - The transmitter had no source for its message, so the peer never learns the range that
        your node measured and no two-way difference can be formed.
@@ -49,7 +49,7 @@ passes.
      - A double-buffered message buffer in the transmit path, loaded with the next peer's range
        in turn or from the host over SPI.
      - |twoway|, two nodes exchanging entries end to end
-     - open
+     - shown
    * - DR-03
      - Receive time counted after the receive FIFO and transmit time counted at the transmit
        FIFO write can slip one sample against each other at each reset, which moves the measured
@@ -58,7 +58,7 @@ passes.
      - One time base in ``clk_sample``, samples tagged at capture, transmit samples released at
        their own index, PPS stamped in ``clk_sample``.
      - |resets|, transmit-to-receive delay equal after every kind of reset
-     - open
+     - shown
    * - DR-04
      - The measurement unit had no path to the reported range. The report write and read of one
        peer could meet in one cycle, and a 64-bit entry written in two halves could be read torn.
@@ -67,7 +67,7 @@ passes.
        after the tracking update's done strobe for it.
      - assertion in every run that the two ports never address one entry in a cycle, torn-entry
        case in |twoway|
-     - open
+     - shown
    * - DR-05
      - A two-flop reset synchronizer on the SPI clock eats the first two clocks of the first
        transfer after reset, which then writes the wrong register. A handshake toggle cleared by
@@ -78,7 +78,7 @@ passes.
        only.
      - |resets|, a write in the first transfer after each reset, and recovery and removal timing
        in ``func``
-     - open
+     - shown
    * - DR-06
      - A soft reset of one side of an asynchronous FIFO in mid-traffic leaves the other pointer,
        so the core pops 23 stale entries and the time base gains 575 ns without a flag.
@@ -86,7 +86,7 @@ passes.
      - Each FIFO reset as a unit and released when both sides have seen the reset, with a sticky
        time-lost flag and the interrupted slot marked invalid.
      - |resets|, each soft reset alone in every cycle of a FIFO transfer
-     - open
+     - partly shown: three reset phases a sweep, not every cycle of a transfer
    * - DR-07
      - A BIST start over SPI can fall in the cycle the ring writer uses its SRAM, breaking the
        macro's rule of no access one cycle either side of a BIST-enable change. After BIST the
@@ -95,7 +95,7 @@ passes.
      - The wrappers fence every BIST-enable change, the BIST controller holds the datapath in
        reset while it runs, and the specification states what is lost.
      - |bist|, entered and left in mid-traffic, with an assertion on the fence
-     - open
+     - shown
    * - DR-08
      - At the shortest slot with 64 peers an entry arrives every 6.5 us and reading one takes
        6.4 us, so the writer overtakes the host without notice and can change an entry between its
@@ -103,7 +103,7 @@ passes.
      - medium
      - Writer priority, a sticky overrun flag, and reads of a whole entry through a snapshot.
      - |ring|
-     - open
+     - shown
    * - DR-09
      - Scan shift fails. A synchronized ``scan_en`` takes chain data, reset synchronizers and
        soft-reset flops clear their domains as the chain passes ones through them, ``spi_cs_n``
@@ -113,7 +113,7 @@ passes.
        ``rst_n`` in ``test_mode``, falling-edge capture on inverted clocks at the chain heads, and
        lockup latches between clock trees.
      - scan shift simulation of all four chains on the final netlist
-     - open
+     - shown on the routed netlist
    * - DR-10
      - A code step of 80 ns at a phase above 0.926 chip needs two carries in one sample, and a
        step of -30 ns borrows. The Gold generator can follow neither.
@@ -121,7 +121,7 @@ passes.
      - Steps bounded to a quarter chip a sample, larger corrections spread over later samples.
        Tightened to an eighth of a chip by SR-4.
      - |steer|, at both step limits
-     - open
+     - partly shown: the negative limit is not reached
    * - DR-11
      - A 5 pF board load is above the output pads' Liberty limits (2.095 pF, 1.2 ns transition),
        so every output fails the electrical check, and the budgets used the 1 pF delay.
@@ -129,27 +129,27 @@ passes.
      - Output pads' outside pins listed under ``[[timing.macro_pin]]`` and held to the
        characterized range (to 15 pF). Budgets recomputed at 3.3 to 3.7 ns pad delay.
      - sign-off electrical and slack in ``func``
-     - open
+     - shown
    * - DR-12
      - An 80 um SRAM channel offers about 380 tracks on Metal3 and Metal5 for some 280 nets (74%),
        beside about 520 hold cells on SRAM inputs.
      - medium
      - Channels of 120 um and a column of about 1,250 um.
      - global route without overflow in the channels, congestion map in the run record
-     - open
+     - shown
    * - DR-13
      - A 1,610 um core gives 53.3% utilization at 0.8 mm2 of cells.
      - low
      - Core side given as 1,630 to 1,690 um.
      - utilization script on the placed design
-     - open
+     - shown
    * - DR-14
      - The unit total left no room for the cells that layout adds (hold cells, spares, ties,
        clock trees), about 1,500.
      - low
      - Cells counted on the synthesized netlist, layout additions listed apart.
      - cell count at first synthesis in the run table
-     - open
+     - shown
    * - DR-15
      - The tracking budget started at the FIFO output, while the requirement counts from the
        slot's last sample.
@@ -157,7 +157,7 @@ passes.
      - Budget counted from the capture of the last integrated sample, 159 of 200 cycles at 64
        lags.
      - |workload| and |track|, ``FIGURE track_latency_cycles``
-     - open
+     - shown (95 cycles)
    * - SR-1
      - The two-way difference could subtract a range to one peer from a range reported for
        another peer, or from another frame.
@@ -166,7 +166,7 @@ passes.
        starts, with a frame tag. The receiver holds its own range to each peer from that frame
        and forms the difference only when addressee and tag match.
      - |twoway|
-     - open
+     - shown
    * - SR-2
      - Nothing aligned the TDMA frames of different nodes, so slots and frame tags did not
        correspond.
@@ -175,7 +175,7 @@ passes.
        shortens the last slot of the next frame by whole samples. A continuous 48-bit sample
        count serves ranges and phase propagation.
      - |frame|
-     - open
+     - shown
    * - SR-3
      - A carrier loop that sees its peer once a frame can lock falsely at multiples of half the
        frame rate (25 Hz at 20 ms).
@@ -183,14 +183,14 @@ passes.
      - A frequency discriminator on the prompt's two half-slot sums pulls the carrier in before
        and alongside Costas tracking.
      - |fll|
-     - open
+     - partly shown: frames of 102.4 us and more, not 20 ms
    * - SR-4
      - A quarter-chip step added to the nominal 0.25575 chip advances 0.50575 chip in one sample
        and can cross two half-chip boundaries.
      - medium
      - Steps bounded to an eighth of a chip a sample, an advance of at most 0.38075 chip.
      - |steer|, at both step limits
-     - open
+     - partly shown: no directed step below a half-chip boundary
    * - SR-5
      - No sign-off mode timed the scan capture cycle.
      - medium
@@ -198,7 +198,7 @@ passes.
        ``clk_core`` at 25 MHz, without asynchronous clock groups, timed for setup and hold at
        both corners.
      - sign-off timing in ``capture``, open until the mode's constraints are timed
-     - open
+     - shown; the period limit is pending
    * - IR-1
      - The clock filter steered the transmit code only within a burst, and the code restarted at
        chip 0 at every burst. After N frames of drift correction the transmit time had not
@@ -210,7 +210,7 @@ passes.
        adjustments through the frame-adjust path. A hold stops steering that would take S past
        3/8 chip.
      - |twoway| and |steer|
-     - open
+     - shown
    * - IR-2
      - The measurement record carried the held range after the slot's update. In frame
        80k + 79 a peer's completed entry, tagged 80k - 1, met the range just held with tag
@@ -220,7 +220,7 @@ passes.
      - The record carries the held range and tag from before the update. Nodes in two-way
        exchanges must not use own slot 0.
      - |twoway|
-     - open
+     - shown
    * - IR-3
      - In the four-state simulation the runs |bist|, |resets| and |ring| end with a failed
        assertion at the end of each datapath reset or BIST run (one to three a run), although no
@@ -232,7 +232,7 @@ passes.
        disabled by the sample path reset alone. The FIFO itself was right. The assertion still
        fires when the core stops popping.
      - |bist|, |resets| and |ring|, in both simulators
-     - closed
+     - shown
    * - IR-4
      - After a datapath reset the held tag and range of every peer are 0. A report tagged 0 and
        addressed to this node was differenced against a held range of 0, which puts the
@@ -243,7 +243,7 @@ passes.
        tag, which is always 1, because held frames are 79 mod 80 and the frame index wraps at a
        multiple of 1024.
      - |twoway|, a report tagged 0 to this node before any range is held
-     - open
+     - open: unit test only
    * - IR-5
      - Every search started at delay 0, which gives a code start of lag 0 a quarter window
        inside the code, outside the correlator bank's range. The bank then placed every lag
@@ -257,7 +257,7 @@ passes.
        with the first chips of the code. Every delay from 0 up is then received at the lag that
        the tracking update assumes.
      - |track|, peer 0 (code error 0.006 chip), and a peer below a quarter window
-     - open
+     - shown
    * - IR-6
      - A peer found at lag 0 or lag ``LAG_COUNT`` - 1 locked without an early-late correction, up to half a
        chip off, and the code rate took up the error: a peer at 23.9 chips kept an error of
@@ -269,7 +269,7 @@ passes.
        slot. A tracked peak more than one lag from the centre moves the delay onto it at once
        and leaves the code rate and the carrier alone in that slot.
      - |track|, peers at the window's edge (code error 0.002 chip)
-     - open
+     - shown
    * - IR-7
      - The search wrapped to a quarter window, while it started at 0, so the first pass and
        every later one visited different windows. With ``search_steps`` = 1 the window centred
@@ -279,4 +279,4 @@ passes.
      - The search wraps to 0, so every pass visits the windows centred at j x ``LAG_COUNT``/2
        chips for j = 0 to ``search_steps``. The window at 0 covers delays from 0 since IR-5.
      - |workload| (64 steps) and a run with ``search_steps`` = 1
-     - open
+     - open: no bench run with one step

@@ -539,37 +539,35 @@ Floorplan and clocking
 ======================
 
 The figures below are derived from the SIZE lines of the kit's LEF views (``sg13g2_sram`` macros,
-``sg13g2_io`` pads and the ``CoreSite`` of the standard cells) and from the planned cell area.
-Core coordinates start at the core's southwest corner.
+``sg13g2_io`` pads and the ``CoreSite`` of the standard cells) and from the placed cell area of
+run R03. Core coordinates start at the core's southwest corner.
 
 Core
 ----
 
 The eight macros cover 4 x 784.48 x 64.36 + 2 x 784.48 x 118.78 + 2 x 702.83 x 136.97 um2,
-0.581 mm2 in all. At 52% utilization (cells and macros over the whole core, keep-out included),
-0.80 to 0.90 mm2 of placed cells with scan and clock gates need a square core of 1,630 to
-1,688 um. The outline is set for 0.86 mm2 to a side of 1,663.2 um, which is 55 steps of 30.24 um
-(the least common multiple of the 0.48 um site and the 3.78 um row), and rows and sites fill it
-without a remainder. That is 2.766 mm2 and 52.1% at 0.86 mm2. The side is recomputed from the placed cell
-area when the RTL is frozen.
-
-After the macros and the keep-out, 2.075 mm2 remain for cells and channels, of which 0.86 mm2 of
-cells fill 41%.
+0.581 mm2 in all. The placed design with scan flops and clock gates holds 1.059 mm2 of standard
+cells at ``LAG_COUNT`` 32. At 52% utilization (cells and macros over the whole core, keep-out
+included) that needs 3.152 mm2, a square of 1,775 um. The side moves in steps of 30.24 um (the
+least common multiple of the 0.48 um site and the 3.78 um row), so that rows and sites fill it
+without a remainder. 59 steps give 1,784.16 um and 51.5%, and 58 steps would give 53.3%. The
+outline is fixed when the RTL is frozen.
 
 Keep-out
 --------
 
-The keep-out is a square of one fifth of the core side, 332.64 um (88 rows), at the core's
-southwest corner. It holds no cells, and placement and routing blockages cover Metal1 to Metal5.
-No Metal1 to Metal5 supply shape enters it. TopMetal1 and TopMetal2 straps pass over it. The
-process monitor and trim fuses are placed in it at assembly.
+The keep-out is a square of one fifth of the core side, rounded to whole rows: 355.32 um (94
+rows) at the core's southwest corner. It holds no cells, and placement and routing blockages
+cover Metal1 to Metal5. No Metal1 to Metal5 supply shape or fill enters it. TopMetal1 and
+TopMetal2 straps pass over it. The process monitor and trim fuses are placed in it at assembly.
 
 SRAM column
 -----------
 
 The macros form one column against the east edge of the core, from the north edge down, in
 back-to-back pairs so that every pin edge faces a channel. Their pins are on the bottom edge in
-R0. R0 macros therefore face down and MX macros face up.
+R0. R0 macros therefore face down and MX macros face up. The positions are those of the placed
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -581,59 +579,59 @@ R0. R0 macros therefore face down and MX macros face up.
      - x (um)
    * - ``u_ring_ram0``
      - R0
-     - 1,544.42 to 1,663.20
-     - 878.72 to 1,663.20
+     - 1,663.20 to 1,781.98
+     - 999.36 to 1,783.84
    * - channel
      -
-     - 1,424.42 to 1,544.42
+     - 1,540.06 to 1,663.20
      -
    * - ``u_ring_ram1``
      - MX
-     - 1,305.64 to 1,424.42
-     - 878.72 to 1,663.20
+     - 1,421.28 to 1,540.06
+     - 999.36 to 1,783.84
    * - ``u_report_ram0``
      - R0
-     - 1,168.67 to 1,305.64
-     - 960.37 to 1,663.20
+     - 1,281.42 to 1,418.39
+     - 1,080.96 to 1,783.79
    * - channel
      -
-     - 1,048.67 to 1,168.67
+     - 1,161.35 to 1,281.42
      -
    * - ``u_report_ram1``
      - MX
-     - 911.70 to 1,048.67
-     - 960.37 to 1,663.20
+     - 1,024.38 to 1,161.35
+     - 1,080.96 to 1,783.79
    * - ``u_loop_ram0``
      - R0
-     - 847.34 to 911.70
-     - 878.72 to 1,663.20
+     - 956.34 to 1,020.70
+     - 999.36 to 1,783.84
    * - channel
      -
-     - 727.34 to 847.34
+     - 835.48 to 956.34
      -
    * - ``u_loop_ram1``
      - MX
-     - 662.98 to 727.34
-     - 878.72 to 1,663.20
+     - 771.12 to 835.48
+     - 999.36 to 1,783.84
    * - ``u_loop_ram2``
      - R0
-     - 598.62 to 662.98
-     - 878.72 to 1,663.20
+     - 703.08 to 767.44
+     - 999.36 to 1,783.84
    * - channel
      -
-     - 478.62 to 598.62
+     - 582.22 to 703.08
      -
    * - ``u_loop_ram3``
      - MX
-     - 414.26 to 478.62
-     - 878.72 to 1,663.20
+     - 517.86 to 582.22
+     - 999.36 to 1,783.84
 
 Each channel holds the read registers and hold cells of the two macros that face it, and its nets
 leave through its west opening on Metal3 and Metal5, the two horizontal layers at a 0.42 um pitch
 (4.76 tracks a micrometre over both). About 280 nets leave each channel. An 80 um channel gives
 381 tracks (74% use). Keeping use under 55% needs 107 um. The channels are 120 um, with 571
-tracks (49%) and room for the hold cells. The column is 768.94 um of macros and 480 um of
-channels, 1,248.94 um tall without halos, and leaves 414 um below it.
+tracks (49%) and room for the hold cells. The column runs from 517.86 to 1,781.98 um, and the
+room below it holds the transmit path.
 
 Logic placement
 ---------------
@@ -647,20 +645,21 @@ the east pads.
 Clock trunks
 ------------
 
-``clk_core`` enters the core at the keep-out's southeast corner (332.64, 0). A placed trunk of
+``clk_core`` enters the core at the keep-out's southeast corner (355.32, 0). A placed trunk of
 buffers runs from there to the centre of the bank and then up the west side of the SRAM column
-(x = 878.72) to the top channel (y = 1,484), with a tap into each channel's west opening. The tree
-builder takes over from the trunk's taps. ``clk_sample`` has two leaf groups, the ADC capture at
-the west pads and the DAC launch at the east pads. They are joined by a trunk that passes round the
-keep-out and runs east along the south edge below the SRAM column, out of the bank.
+(x = 999.36), with a tap into each channel's west opening. The tree builder takes over from the
+trunk's taps. ``clk_sample`` has two leaf groups, the ADC capture at the west pads and the DAC
+launch at the east pads. They are joined by a trunk that passes round the keep-out and runs east
+along the south edge below the SRAM column, out of the bank.
 
 Die and pad ring
 ----------------
 
 From the die edge inward there are 70 um to the seal ring side of the bond pads, 70 um of bond
-pad, 180 um of pad cell and 30 um for the core ring, 350 um a side. The die is
-1,663.2 + 2 x 350 = 2,363.2 um square. Between the 180 um corner cells each side has 1,723.2 um
-for pads of 80 um. The south side, the fullest with 17 pads, keeps 363.2 um for fillers.
+pad, 180 um of pad cell and the core ring, 362.88 um a side (twelve 30.24 um steps, so that the
+core's corner lies on the site, row and track grids). The die is 1,784.16 + 2 x 362.88 =
+2,509.92 um square. Between the 180 um corner cells each side has 1,789.92 um for pads of 80 um.
+The south side, the fullest with 17 pads, keeps 429.92 um for fillers.
 
 Power grid
 ----------

@@ -259,7 +259,7 @@ adjust is not counted).
    u &= \lfloor x_0 / 2^{\mathit{spread}} \rfloor + x_1 \\
    m &= \min(\lfloor |u| \cdot 2^8 / N \rfloor, 2^{29}) \\
    \mathit{code} &= \mathrm{sign}(u) \cdot m \\
-   \mathit{carr} &= \lfloor \mathit{code} \cdot \mathit{ratio} / 2^{12} \rfloor \bmod 2^{32}
+   \mathit{carr} &= \lfloor \mathit{code} \cdot \mathit{ratio} / 2^{12} \rfloor \ \mathrm{mod}\ 2^{32}
 
 *code* is in 2^-32 chip a sample, so the step is bounded to 1/8 chip a sample, and an offset
 larger than that step allows is corrected over the following frames. Because *A* enters the
@@ -408,7 +408,7 @@ every sample of the core stream:
 
 .. math::
 
-   \varphi_{n+1} = \varphi_n + \mathit{carr\_freq} + \mathit{carr\_steer} \bmod 2^{32}
+   \varphi_{n+1} = \varphi_n + \mathit{carr\_freq} + \mathit{carr\_steer} \ \mathrm{mod}\ 2^{32}
 
 where the sample computed for the *n*-th core sample uses φ_n. For both sums, the steering word
 of sample *n* is the one in the output register in the cycle after that sample's

@@ -54,7 +54,7 @@ A pulse is high for exactly one cycle of its clock.
    * - ``test_mode``, ``soft_rst_sample``
      - in
      - none
-     - Not used by the unit (see `Resets`_).
+     - Not used by the unit (see its reset rules below).
    * - ``cfg_enable``
      - in
      - core

@@ -218,7 +218,7 @@ The reserved field [47:33] is not checked. The difference is
 
 .. math::
 
-   \mathit{diff} = \mathit{meas\_held\_range} - \mathit{reported\_range} \pmod{2^{32}}
+   \mathit{diff} = \mathit{meas\_held\_range} - \mathit{reported\_range} \quad (\mathrm{mod}\ 2^{32})
 
 read as a signed 16.16 number of chips, where the reported range is field [31:0]. The unit then raises ``diff_valid`` and
 ``twoway_event`` with ``diff_value`` = *diff* in cycle *n* + 4 and writes a kind 1 entry with word 2 = *diff* and word 3 =

@@ -44,7 +44,7 @@ All ports are in the ``clk_core`` domain. A pulse is high for exactly one cycle.
      - ``CODE_FREQ`` and ``CARR_FREQ``, the nominal code and carrier frequency words.
    * - ``cfg_loop_gain[31:0]``, ``cfg_acq[31:0]``
      - in
-     - ``LOOP_GAIN`` and ``ACQ`` (see `Registers`_).
+     - ``LOOP_GAIN`` and ``ACQ`` (see the register fields below).
    * - ``smp_valid``, ``smp_slot[6:0]``, ``smp_first``, ``smp_last_int``, ``smp_invalid``
      - in
      - Sample stream of the front end. Only the tags are read.
@@ -96,7 +96,7 @@ All ports are in the ``clk_core`` domain. A pulse is high for exactly one cycle.
      - Pulse when the peer's state and report are written. Equal to ``meas_valid``.
    * - ``track_latency[7:0]``
      - out
-     - Slot-end latency of the last tracked slot, valid with ``track_done`` (see `Latency`_).
+     - Slot-end latency of the last tracked slot, valid with ``track_done`` (see the latency rules below).
 
 Registers
 ---------
@@ -381,7 +381,7 @@ clock filter's `Own time offset` section), so the ranges that leave the unit are
 
 .. math::
 
-   R = (D + S_0) \bmod 2^{14} \text{ chips}
+   R = (D + S_0) \ \mathrm{mod}\ 2^{14} \text{ chips}
 
 where S\ :sub:`0` is ``steer_offset`` two cycles after the slot's ``smp_first`` sample, which is *S*
 after every sample before the slot's first one, floored to 2^-16 chip. The unit keeps S\ :sub:`0`
