@@ -3,7 +3,7 @@ Runs
 
 Each row is a run that decided something. Slack is at the slow corner with 5% OCV and 0.22 ns
 setup uncertainty, in ``func``, from the flow's own timer unless the row says sign-off. Hold is the
-worst hold slack at that stage with ideal clocks before the tree. The record of each run gives the
+worst hold slack at that stage, with ideal clocks before the tree and built clocks after it. The record of each run gives the
 paths, the cause and the fix.
 
 .. list-table::
@@ -49,3 +49,13 @@ paths, the cause and the fix.
      - n/a
      - 41,600, 51.4%
      - r03_outline.rst
+   * - R04
+     - 078ed1b
+     - sign-off, whole
+     - +0.075
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 3,179 fill spacing, 5 density
+     - 45,468 synthesized, 1.234 mm2 placed
+     - r04_first_signoff.rst
