@@ -171,3 +171,7 @@ scheme = "other"
 modes = ["func", "bist"]
 from = ["u_core.u_spi.u_registers.read_data"]
 reason = "The core answers a read within five core cycles of the synchronized request, raised at clock 8, and holds the word; the shift register takes it at clock 15, seven SPI periods later, so the protocol and not a synchronizer makes it stable. The bench reads every register at 20 MHz."
+
+# decks as at a release: the extra rules leave out designs of over 10,000 cells there, and take most of an hour here
+[decks]
+extra_rules = false
