@@ -93,6 +93,7 @@
    "+test=workload",
    "+test=track",
    "+test=twoway",
+   "+test=steer",
    "+test=frame",
    "+test=lags"
   ]

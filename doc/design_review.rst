@@ -21,7 +21,6 @@ passes.
 .. |ring| replace:: ``+test=ring``
 .. |frame| replace:: ``+test=frame``
 .. |steer| replace:: ``+test=steer``
-.. |fll| replace:: ``+test=fll``
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +85,7 @@ passes.
      - Each FIFO reset as a unit and released when both sides have seen the reset, with a sticky
        time-lost flag and the interrupted slot marked invalid.
      - |resets|, each soft reset alone in every cycle of a FIFO transfer
-     - partly shown: three reset phases a sweep, not every cycle of a transfer
+     - shown (four phases a sample period)
    * - DR-07
      - A BIST start over SPI can fall in the cycle the ring writer uses its SRAM, breaking the
        macro's rule of no access one cycle either side of a BIST-enable change. After BIST the
@@ -120,8 +119,8 @@ passes.
      - medium
      - Steps bounded to a quarter chip a sample, larger corrections spread over later samples.
        Tightened to an eighth of a chip by SR-4.
-     - |steer|, at both step limits
-     - partly shown: the negative limit is not reached
+     - |steer| at the positive limit and a full step below a half-chip boundary, |twoway| at the negative limit
+     - shown
    * - DR-11
      - A 5 pF board load is above the output pads' Liberty limits (2.095 pF, 1.2 ns transition),
        so every output fails the electrical check, and the budgets used the 1 pF delay.
@@ -182,15 +181,15 @@ passes.
      - high
      - A frequency discriminator on the prompt's two half-slot sums pulls the carrier in before
        and alongside Costas tracking.
-     - |fll|
+     - |track|, a carrier offset beyond the first false lock of the frame in use
      - partly shown: frames of 102.4 us and more, not 20 ms
    * - SR-4
      - A quarter-chip step added to the nominal 0.25575 chip advances 0.50575 chip in one sample
        and can cross two half-chip boundaries.
      - medium
      - Steps bounded to an eighth of a chip a sample, an advance of at most 0.38075 chip.
-     - |steer|, at both step limits
-     - partly shown: no directed step below a half-chip boundary
+     - |steer| at the positive limit and a full step below a half-chip boundary, |twoway| at the negative limit
+     - shown
    * - SR-5
      - No sign-off mode timed the scan capture cycle.
      - medium

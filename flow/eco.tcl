@@ -87,7 +87,10 @@ puts [format "eco: routed layout, setup %.3f ns, hold %.3f ns, %s router violati
 remove_fillers
 global_route -start_incremental
 repair_design -cap_margin 10 -slew_margin 10
-if {$setup < 0.0} { repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_buffer_removal }
+# Setup is repaired to 0.3 ns here, because the sign-off corner scales the extracted capacitance by 1.12 for
+# maximum RC where this extraction is nominal: the first routed run read +0.268 ns here and -0.014 ns there.
+set setup_target 0.3
+if {$setup < $setup_target} { repair_timing -setup -setup_margin $setup_target -skip_pin_swap -skip_buffer_removal }
 if {[worst_hold] < 0.0} { repair_timing -hold -hold_margin 0.02 }
 detailed_placement
 global_route -end_incremental

@@ -34,27 +34,42 @@ set out [open $rules_file w]
 puts -nonewline $out $rules
 close $out
 
-# Fill every routing and top metal to the density rules, over the whole die
-# Fill keeps the rules' distance from every drawn shape and stays out of the obstructions.
+# Fill every routing and top metal to the density rules, inside the seal ring
+# Fill keeps the rules' distance from every drawn shape and stays out of the obstructions. The kit's seal ring,
+# added to the GDS later, covers the outer 36.4 um of the die, so fill starts 40 um in, over the 3 um that the
+# top metals' fill keeps from other metal (TM1Fil.c, TM2Fil.c).
+set seal_margin 40.0
 density_fill -rules $rules_file \
-    -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    -area [list [expr {[$die xMin] / double($dbu) + $seal_margin}] [expr {[$die yMin] / double($dbu) + $seal_margin}] \
+               [expr {[$die xMax] / double($dbu) - $seal_margin}] [expr {[$die yMax] / double($dbu) - $seal_margin}]]
 
 # Take the fill below TopMetal1 out of the keep-out, which stays clear for what is placed there at assembly
+# The ring's inner corners are cut at 45 degrees and reach 53.2 um in along each edge, so fill whose nearest
+# corner lies within 100 um (x + y) of a die corner goes too.
 set core [$block getCoreArea]
 set keepout_end [expr {round($keepout_side * $dbu)}]
+set corner_reach [expr {round(100.0 * $dbu)}]
 set fills 0
 set cleared 0
+set cornered 0
 foreach fill [$block getFills] {
     set box [$fill getRect]
     set inside [expr {[$box xMin] < [$core xMin] + $keepout_end && [$box xMax] > [$core xMin] &&
                       [$box yMin] < [$core yMin] + $keepout_end && [$box yMax] > [$core yMin]}]
+    set west [expr {[$box xMin] - [$die xMin]}]
+    set east [expr {[$die xMax] - [$box xMax]}]
+    set south [expr {[$box yMin] - [$die yMin]}]
+    set north [expr {[$die yMax] - [$box yMax]}]
     if {$inside && [[$fill getTechLayer] getName] in $blocked_layers} {
         odb::dbFill_destroy $fill
         incr cleared
+    } elseif {min($west, $east) + min($south, $north) < $corner_reach} {
+        odb::dbFill_destroy $fill
+        incr cornered
     } else {
         incr fills
     }
 }
-puts "fill: $fills fill shapes, $cleared taken out of the keep-out"
+puts "fill: $fills fill shapes, $cleared taken out of the keep-out, $cornered out of the seal ring's corners"
 
 save_stage fill

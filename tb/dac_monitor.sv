@@ -32,6 +32,12 @@ module dac_monitor
   real steered_starts[$];
   int steered_missing[$];
 
+  // Latest steered burst, kept for a chip by chip check
+  int steered_in_phase[$];
+  int steered_quadrature[$];
+  int steered_index;
+  int steered_step;
+
   // Current burst
   int in_phase_samples[$];
   int quadrature_samples[$];
@@ -95,7 +101,9 @@ module dac_monitor
 
   // A steered burst starts its code at the filter's accumulated steering S (|S| < 3/4 chip) and
   // leaves out the samples whose position is still negative, so its first samples may be missing.
-  // Find the start positions, in steps of 1/64 chip, that give the observed chips.
+  // Find the start positions, in steps of 1/1024 chip, that give the observed chips. A step smaller
+  // than the limit leaves S off a coarse grid, and its feasible interval can be a few thousandths
+  // of a chip wide.
 
   function void check_steered_code(int index, int step);
     real frequency;
@@ -115,8 +123,8 @@ module dac_monitor
     low = 10.0;
     high = -10.0;
     steered_bursts++;
-    for (int step64 = -52; step64 <= 80; step64++) begin
-      start = real'(step64) / 64.0;
+    for (int grid = -832; grid <= 1280; grid++) begin
+      start = real'(grid) / 1024.0;
       first = 0;
       while (start + real'(first) * frequency < 0.0)
         first++;
@@ -280,8 +288,13 @@ module dac_monitor
     end
 
     // Steered code: some position sequence with steps of code_freq +/- 1/8 chip must give the chips
-    if (exact && steered && index >= 0)
+    if (exact && steered && index >= 0) begin
+      steered_in_phase = in_phase_samples;
+      steered_quadrature = quadrature_samples;
+      steered_index = index;
+      steered_step = step;
       check_steered_code(index, step);
+    end
 
     // Loose check: correlate with the code, carrier phase free
     if (!exact) begin

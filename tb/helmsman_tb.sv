@@ -624,13 +624,31 @@ module helmsman_tb;
     end
   endtask
 
-  // Release rst_n and start a write at once
-  task automatic reset_then_write(input real length_ns, input logic [6:0] address, input logic [31:0] value);
+  // Delay after a core edge that puts clock 39 of a write, started that delay plus `lead` ns
+  // later, exactly `offset` ns after a core edge
+  function automatic real handover_delay(input real lead, input real offset);
+    real clock_39;
+    real delay;
+    clock_39 = lead + host.select_lead + 79.0 * host.half_period;
+    delay = offset - (clock_39 - core_period * $floor(clock_39 / core_period));
+    while (delay < 0.0)
+      delay += core_period;
+    return delay;
+  endfunction
+
+  // Release rst_n and start a write at once, optionally with its clock 39 at a set offset from a
+  // core edge
+  task automatic reset_then_write(input real length_ns, input logic [6:0] address, input logic [31:0] value,
+                                  input real handover = -1.0);
     real lead;
     rst_n = 0;
     #(length_ns);
     lead = host.select_lead;
     host.select_lead = 25.0;
+    if (handover >= 0.0) begin
+      @(posedge clk_core);
+      #(handover_delay(0.5, handover));
+    end
     rst_n = 1;
     #0.5;
     write_register(address, value);
@@ -787,6 +805,33 @@ module helmsman_tb;
     dac.resume();
   endtask
 
+  // Wait for a sample period that holds four core edges, then for its core edge number `core_edge`
+  // (0 to 3); the phase returned is that edge's time after the sample clock edge
+  task automatic wait_core_edge(input int core_edge, output real phase);
+    real start;
+    forever begin
+      @(posedge adc_clk);
+      start = $realtime;
+      @(posedge clk_core);
+      if ($realtime - start < SAMPLE_PERIOD_NS - 3.0 * core_period)
+        break;
+    end
+    repeat (core_edge) @(posedge clk_core);
+    phase = $realtime - start;
+  endtask
+
+  // Soft reset by SPI, both writes started 1 ns after a chosen core edge of a sample period. The
+  // writes last a fixed time, so the set and the release each land in the core cycle of the
+  // sample period that the edge number selects.
+  task automatic soft_reset_edge(input logic [31:0] bits, input int core_edge, output real phase);
+    wait_core_edge(core_edge, phase);
+    #1.0;
+    dac.pause();
+    write_ctrl(ctrl | bits);
+    write_ctrl(ctrl & ~bits);
+    dac.resume();
+  endtask
+
   // The receive FIFO is ready again within this many sample periods of a reset release
   localparam int FIFO_RECOVERY = 16;
 
@@ -858,14 +903,20 @@ module helmsman_tb;
     real phase;
     int steps;
     watchdog_ns = 6.0e6;
-    steps = 3;
+    steps = 4;
 
     $display("%t resets: random start state, rst_n at its minimum", $realtime);
     chip_reset(250.0);
     miso_watch = 1;
     scramble_registers(0);
     write_ctrl(32'h0);
-    reset_then_write(250.0, REG_IRQ_EN, 32'h0000_0001);
+
+    // Sweep the handover of the first write after rst_n over a core cycle
+    for (int k = 0; k < 4; k++) begin
+      phase = (real'(k) + 0.5) * core_period / 4.0;
+      $display("%t resets: first write after rst_n, clock 39 at %0.2f ns after a core edge", $realtime, phase);
+      reset_then_write(250.0, REG_IRQ_EN, 32'h0000_0001 << k, phase);
+    end
     write_register(REG_IRQ_EN, 32'h0);
     check_reset_values("after rst_n from a random state");
 
@@ -881,11 +932,10 @@ module helmsman_tb;
     // restarts, so every peer's elapsed count is stale and its first slot after the reset must
     // search.
     for (int k = 0; k < steps; k++) begin
-      phase = real'(k) * SAMPLE_PERIOD_NS / real'(steps) + 0.37 * random.uniform();
-      $display("%t resets: rst_sample at phase %0.2f ns", $realtime, phase);
       write_register(REG_STATUS, 32'hFFFF_FFFF);
       adc.clear_peers();
-      soft_reset(32'h8, phase);
+      soft_reset_edge(32'h8, k, phase);
+      $display("%t resets: rst_sample written from core edge %0d, %0.2f ns into the sample period", $realtime, k, phase);
       release_sample = now_sample();
       read_time(count);
       check(count < longint'(2 * slot_len) + (now_sample() - release_sample),
@@ -900,8 +950,6 @@ module helmsman_tb;
     // Datapath reset alone, released in the integration of slot 0, so that slot 1 is set up
     // at once and its first sample is the first after the lost ones
     for (int k = 0; k < steps; k++) begin
-      phase = real'(k) * SAMPLE_PERIOD_NS / real'(steps) + 0.37 * random.uniform();
-      $display("%t resets: rst_datapath at phase %0.2f ns", $realtime, phase);
       drain_ring();
       entries.delete();
       write_register(REG_STATUS, 32'hFFFF_FFFF);
@@ -910,8 +958,9 @@ module helmsman_tb;
         slot_zero += longint'(frame_len());
       wait_until_sample(slot_zero - RESET_LEAD);
       reset_sample = now_sample();
-      soft_reset(32'h10, phase);
+      soft_reset_edge(32'h10, k, phase);
       release_sample = now_sample();
+      $display("%t resets: rst_datapath written from core edge %0d, %0.2f ns into the sample period", $realtime, k, phase);
       expect_register(REG_STATUS, 32'h1, 32'h1, "STATUS.time_lost after rst_datapath");
       measure_tx_delay(delay);
       check(delay == baseline, $sformatf("transmit delay %0d after rst_datapath, %0d before", delay, baseline));
@@ -949,15 +998,22 @@ module helmsman_tb;
     end
 
     // Transfers right after chip select, after every kind of reset
-    $display("%t resets: write in the first transfer after each soft reset", $realtime);
+    // The release and the write after it are swept over the handover's core cycle
     host.select_lead = 25.0;
-    write_ctrl(ctrl | 32'h18);
-    write_register(REG_TX_MSG_LO, 32'hA5A5_0001);
-    write_ctrl(ctrl & ~32'h18);
-    write_register(REG_TX_MSG_HI, 32'h5A5A_0002);
+    for (int k = 0; k < 4; k++) begin
+      phase = (real'(k) + 0.5) * core_period / 4.0;
+      $display("%t resets: write in the first transfer after each soft reset, release at %0.2f ns after a core edge",
+               $realtime, phase);
+      write_ctrl(ctrl | 32'h18);
+      write_register(REG_TX_MSG_LO, 32'hA5A5_0001 + 32'(k));
+      @(posedge clk_core);
+      #(handover_delay(0.0, phase));
+      write_ctrl(ctrl & ~32'h18);
+      write_register(REG_TX_MSG_HI, 32'h5A5A_0002 + 32'(k));
+      expect_register(REG_TX_MSG_LO, 32'hFFFF_FFFF, 32'hA5A5_0001 + 32'(k), "TX_MSG low written during soft resets");
+      expect_register(REG_TX_MSG_HI, 32'hFFFF_FFFF, 32'h5A5A_0002 + 32'(k), "TX_MSG high written after soft resets");
+    end
     host.select_lead = 30.0;
-    expect_register(REG_TX_MSG_LO, 32'hFFFF_FFFF, 32'hA5A5_0001, "TX_MSG low written during soft resets");
-    expect_register(REG_TX_MSG_HI, 32'hFFFF_FFFF, 32'h5A5A_0002, "TX_MSG high written after soft resets");
     dac.pause();
     write_ctrl(32'h0);
     check(miso_errors == 0, $sformatf("%0d samples of spi_miso high outside a read", miso_errors));
@@ -1395,8 +1451,8 @@ module helmsman_tb;
   endfunction
 
   // Two modeled nodes exchange ranges with the chip; reports at 180 degrees and around a phase
-  // slip; then the two updates drive the code steering to its limit and the transmit code start
-  // to its hold.
+  // slip; then the two updates drive the code steering to its negative limit and the transmit
+  // code start to its hold behind.
   task automatic test_twoway();
     ring_entry_t entry;
     ring_entry_t held[64];
@@ -1408,7 +1464,7 @@ module helmsman_tb;
     logic [31:0] data;
     int message_ok[64];
     int frame;
-    bit seen_positive;
+    bit seen_negative;
     real offset_first;
     real offset_second;
     watchdog_ns = 7.0e6;
@@ -1439,8 +1495,8 @@ module helmsman_tb;
 
     // Reports of frame 79, sent in frames 80 to 159, from the model's own ranges
     wait_until_sample(slot_start_of(79, 0));
-    reported[0] = 32'(longint'($floor((expected_code_range(0, 79) + 300.0) * TWO_POW_16)));
-    reported[3] = 32'(longint'($floor((expected_code_range(3, 79) + 600.0) * TWO_POW_16)));
+    reported[0] = 32'(longint'($floor((expected_code_range(0, 79) - 300.0) * TWO_POW_16)));
+    reported[3] = 32'(longint'($floor((expected_code_range(3, 79) - 600.0) * TWO_POW_16)));
     reported[4] = 32'(longint'($floor((expected_code_range(4, 79) + 2.0) * TWO_POW_16)));
     peers[0].messages.push_back('{start_frame: 80, bits: message_frame(report_data(2, 79, reported[0]))});
     peers[3].messages.push_back('{start_frame: 80, bits: message_frame(report_data(2, 79, reported[3]))});
@@ -1462,9 +1518,9 @@ module helmsman_tb;
     write_ctrl(ctrl | 32'h40);
     dac.steered = 1;
 
-    // Offset after each update. The residual saturates at 128 chips and the second gain is about
-    // 1/2, so the offset is about 127.5 and then 191.5 chips, past the 160 chips that give the
-    // largest code step of 1/8 chip a sample at 1,280 samples a frame.
+    // Offset after each update. The residual saturates at -128 chips and the second gain is about
+    // 1/2, so the offset is about -127.5 and then -191.5 chips, past the -160 chips that give the
+    // largest negative code step of 1/8 chip a sample at 1,280 samples a frame.
     wait_until_sample(slot_start_of(159, 1) + 150);
     read_register(REG_OFFSET, data);
     offset_first = signed_16_16(data);
@@ -1473,19 +1529,19 @@ module helmsman_tb;
     offset_second = signed_16_16(data);
     $display("%t twoway: OFFSET %0.4f chips after the first update, %0.4f after the second", $realtime,
              offset_first, offset_second);
-    check(offset_first > 120.0 && offset_first < 130.0, $sformatf("OFFSET %0.4f after y = +150 chips", offset_first));
-    check(offset_second > 180.0 && offset_second < 200.0, $sformatf("OFFSET %0.4f after y = +300 chips", offset_second));
+    check(offset_first < -120.0 && offset_first > -130.0, $sformatf("OFFSET %0.4f after y = -150 chips", offset_first));
+    check(offset_second < -180.0 && offset_second > -200.0, $sformatf("OFFSET %0.4f after y = -300 chips", offset_second));
     wait_until_sample(slot_start_of(160, own_slot) + int_len + 2 * TX_DAC_LATENCY);
     write_ctrl(ctrl & ~32'h40);
     drain_ring();
-    seen_positive = 0;
+    seen_negative = 0;
     foreach (dac.steered_starts[k]) begin
-      if (dac.steered_starts[k] >= 0.3)
-        seen_positive = 1;
+      if (dac.steered_starts[k] <= -0.3)
+        seen_negative = 1;
     end
     $display("%t twoway: %0d steered bursts, code starts %p, leading samples left out %p", $realtime,
              dac.steered_bursts, dac.steered_starts, dac.steered_missing);
-    check(seen_positive, "transmit code start did not reach the hold at +3/8 chip");
+    check(seen_negative, "transmit code start did not reach the hold at -3/8 chip");
 
     // Sort the entries
     foreach (message_ok[p])
@@ -1554,6 +1610,126 @@ module helmsman_tb;
     decoded = transmitted_message(160);
     check(decoded[79:66] === expected[79:66], $sformatf("third transmitted message starts %h, expected %h (addressee 20)",
                                                         decoded[79:66], expected[79:66]));
+    dac.pause();
+    write_ctrl(32'h0);
+  endtask
+
+  // Largest code steering step, 1/8 chip a sample
+  localparam logic [31:0] STEP_LIMIT = 32'h2000_0000;
+
+  // Chips of the latest steered burst against a code that starts at position 0 and takes a step of
+  // 1/8 chip on `count` samples from sample `onset`
+  function automatic bit step_fits(input int onset, input int count, input logic [31:0] frequency);
+    longint position;
+    int sign;
+    int index;
+    bit state_match[2];
+    state_match = '{1, 1};
+    position = 0;
+    foreach (dac.steered_in_phase[k]) begin
+      index = dac.steered_index + k * dac.steered_step;
+      if (cos_table10(index) != 0)
+        sign = (dac.steered_in_phase[k] * cos_table10(index) > 0) ? 1 : -1;
+      else
+        sign = (dac.steered_quadrature[k] * sin_table10(index) > 0) ? 1 : -1;
+      for (int state = 0; state < 2; state++) begin
+        if (((sign < 0) ^ dac.own_chips[0] ^ state) != dac.own_chips[int'((position >>> 32) % CODE_LENGTH)])
+          state_match[state] = 0;
+      end
+      position += longint'(frequency) + ((k >= onset && k < onset + count) ? longint'(STEP_LIMIT) : 0);
+    end
+    return state_match[0] || state_match[1];
+  endfunction
+
+  // Code steering at the positive step limit. One report drives the filter, and R = 1 makes it take
+  // the whole residual, so the offset plus drift passes the 128 chips that give the largest step of
+  // 1/8 chip a sample at 1,024 samples a frame. The report of peer 0 completes in slot 0 and the
+  // update lands inside the own burst in slot 1, which starts at code position 0, so every chip of
+  // that burst shows where the full step was applied.
+  task automatic test_steer();
+    logic [31:0] reported;
+    logic [31:0] data;
+    real offset;
+    real drift;
+    real phase;
+    int fits;
+    int onset;
+    int count;
+    bit seen_positive;
+    watchdog_ns = 5.0e6;
+
+    chip_reset(250.0);
+    configure(4, 256, 190, 1, 1, 1, 64'h1, 32'h0100_0000);
+    configure_tracking(2);
+    write_register(REG_FILTER_Q, 32'h0001_0001);
+    write_register(REG_FILTER_R, 32'h0);
+    write_register(REG_STEER_CTRL, 32'h0);
+    dac.resume();
+    start_time_base(32'h2);
+    void'(add_peer(0, 10.40, 0.0, 9.0, 0.10));
+
+    // Report of frame 79 that measures this node 150 chips late
+    wait_until_sample(slot_start_of(79, 0));
+    reported = 32'(longint'($floor((expected_code_range(0, 79) + 300.0) * TWO_POW_16)));
+    peers[0].messages.push_back('{start_frame: 80, bits: message_frame(report_data(1, 79, reported))});
+
+    wait_until_sample(slot_start_of(159, 0));
+    write_ctrl(ctrl | 32'h40);
+    dac.steered = 1;
+
+    // Burst of frame 159 chip by chip: no step, then every onset and length of the step. The chips
+    // place the first step at sample 86 or 87. At the nominal rate sample 86 lies at 21.9945 chips,
+    // just below a half-chip boundary, and sample 85, 0.26 chip below one, is ruled out.
+    wait_until_sample(slot_start_of(159, own_slot) + int_len + 2 * TX_DAC_LATENCY);
+    check(dac.steered_in_phase.size() == int_len, $sformatf("steered burst of %0d samples, expected %0d",
+                                                            dac.steered_in_phase.size(), int_len));
+    check(!step_fits(0, 0, CODE_FREQ_NOMINAL), "burst of frame 159 shows no code step");
+    fits = 0;
+    for (int first = 0; first < dac.steered_in_phase.size(); first++) begin
+      for (int length = 1; length <= 6; length++) begin
+        if (step_fits(first, length, CODE_FREQ_NOMINAL)) begin
+          phase = real'(longint'(first) * longint'(CODE_FREQ_NOMINAL)) / TWO_POW_32;
+          $display("%t steer: step of %0d x 1/8 chip from sample %0d at code position %0.4f fits", $realtime, length,
+                   first, phase);
+          if (fits == 0 || first < onset) begin
+            onset = first;
+            count = length;
+          end
+          fits++;
+        end
+      end
+    end
+    check(fits > 0, "no step of 1/8 chip a sample gives the chips of the burst of frame 159");
+    if (fits > 0) begin
+      phase = real'(longint'(onset) * longint'(CODE_FREQ_NOMINAL)) / TWO_POW_32;
+      phase = 0.5 * $ceil(phase / 0.5) - phase;
+      check(phase > 0.0 && phase <= 0.125, $sformatf("first step from sample %0d, %0.4f chip below a half-chip boundary",
+                                                      onset, phase));
+      check(count >= 3, $sformatf("step of %0d x 1/8 chip, short of the hold at +3/8", count));
+    end
+
+    read_register(REG_OFFSET, data);
+    offset = signed_16_16(data);
+    read_register(REG_DRIFT, data);
+    drift = real'($signed(data)) / 16777216.0;
+    $display("%t steer: OFFSET %0.4f chips, DRIFT %0.4f chips a frame after y = +150 chips", $realtime, offset, drift);
+    check(offset > 127.0 && offset <= 128.0, $sformatf("OFFSET %0.4f after y = +150 chips with R = 1", offset));
+    check(offset + drift >= real'(frame_len()) / 8.0, $sformatf("offset plus drift %0.4f chips, below the %0.1f of the step limit",
+                                                                 offset + drift, real'(frame_len()) / 8.0));
+
+    // Later bursts start at the hold
+    wait_until_sample(slot_start_of(161, own_slot) + int_len + 2 * TX_DAC_LATENCY);
+    write_ctrl(ctrl & ~32'h40);
+    seen_positive = 0;
+    foreach (dac.steered_starts[k]) begin
+      if (dac.steered_starts[k] >= 0.3)
+        seen_positive = 1;
+    end
+    $display("%t steer: %0d steered bursts, code starts %p, leading samples left out %p", $realtime,
+             dac.steered_bursts, dac.steered_starts, dac.steered_missing);
+    check(seen_positive, "transmit code start did not reach the hold at +3/8 chip");
+    check(dac.steered_bursts > 0 && dac.steered_errors == 0,
+          $sformatf("%0d steered bursts, %0d without a valid code sequence", dac.steered_bursts, dac.steered_errors));
     dac.pause();
     write_ctrl(32'h0);
   endtask
@@ -1660,6 +1836,7 @@ module helmsman_tb;
       "workload": test_workload();
       "track": test_track();
       "twoway": test_twoway();
+      "steer": test_steer();
       "frame": test_frame();
       "lags": test_lags();
       default: begin
