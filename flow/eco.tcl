@@ -87,9 +87,10 @@ puts [format "eco: routed layout, setup %.3f ns, hold %.3f ns, %s router violati
 remove_fillers
 global_route -start_incremental
 repair_design -cap_margin 10 -slew_margin 10
-# Setup is repaired to 0.3 ns here, because the sign-off corner scales the extracted capacitance by 1.12 for
-# maximum RC where this extraction is nominal: the first routed run read +0.268 ns here and -0.014 ns there.
-set setup_target 0.3
+# Setup is repaired to 0.5 ns here, because the sign-off corner scales the extracted capacitance by 1.12 for
+# maximum RC where this extraction is nominal. The gap grows with the load: a path with 1 ns slews on 150 fF
+# nets read +0.30 ns here and -0.034 ns there.
+set setup_target 0.5
 if {$setup < $setup_target} { repair_timing -setup -setup_margin $setup_target -skip_pin_swap -skip_buffer_removal }
 if {[worst_hold] < 0.0} { repair_timing -hold -hold_margin 0.02 }
 detailed_placement

@@ -59,3 +59,13 @@ paths, the cause and the fix.
      - 3,179 fill spacing, 5 density
      - 45,468 synthesized, 1.234 mm2 placed
      - r04_first_signoff.rst
+   * - R05
+     - d5131d2
+     - sign-off, whole
+     - -0.014 (sign-off)
+     - -0.014
+     - +0.105 (fast)
+     - 0
+     - 3,179 fill spacing, 5 density
+     - 45,468 synthesized, 1.244 mm2 placed
+     - r05_second_signoff.rst
