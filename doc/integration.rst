@@ -11,11 +11,10 @@ floorplan and modes in the *Specification*.
 Design status
 -------------
 
-The design is at the trial-netlist stage and is not signed off. No routed layout exists yet, so the
-hand-off views listed below cannot be built, and none of the sign-off checks (timing at both
-corners, static IR drop, DRC and LVS on the merged GDS) has been run. The die size and keep-out
-are derived from the planned cell area and are fixed when the RTL is frozen. The supply current
-at the peak workload is not known until the power analysis of the routed design.
+The chip is routed, filled and merged, and is not signed off: the items that the sign-off command
+still fails stand in ``signoff/pending`` and in the README. The RTL is frozen, and the die size and
+keep-out are derived from its placed design. At the peak workload the core draws 41.2 mW at the
+typical corner, of which 4.5 mW is in the pads, and the static drop is 0.22%.
 
 Supplies and pads
 -----------------
@@ -183,7 +182,9 @@ the keep-out.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/``.
+The views below are planned for ``build/handoff/``. The ``make handoff`` target that writes them
+is not written yet. Until it is, the GDS and DEF are in ``build/flow/final/`` and the final netlist
+in ``build/flow/eco/``, and the constraints are the files in ``constraints/``.
 
 .. list-table::
    :header-rows: 1

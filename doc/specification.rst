@@ -550,8 +550,8 @@ The eight macros cover 4 x 784.48 x 64.36 + 2 x 784.48 x 118.78 + 2 x 702.83 x 1
 cells at ``LAG_COUNT`` 32. At 52% utilization (cells and macros over the whole core, keep-out
 included) that needs 3.152 mm2, a square of 1,775 um. The side moves in steps of 30.24 um (the
 least common multiple of the 0.48 um site and the 3.78 um row), so that rows and sites fill it
-without a remainder. 59 steps give 1,784.16 um and 51.5%, and 58 steps would give 53.3%. The
-outline is fixed when the RTL is frozen.
+without a remainder. 59 steps give 1,784.16 um and 51.5%, and 58 steps would give 53.3%. The RTL
+is frozen at commit 13485ea, and this outline, derived from its placed design, is fixed with it.
 
 Keep-out
 --------
