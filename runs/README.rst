@@ -69,3 +69,13 @@ paths, the cause and the fix.
      - 3,179 fill spacing, 5 density
      - 45,468 synthesized, 1.244 mm2 placed
      - r05_second_signoff.rst
+   * - R06
+     - 40f5daf
+     - sign-off, partial
+     - +0.132 (sign-off)
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 4 density items
+     - 1.244 mm2 placed
+     - r06_fixes.rst
