@@ -129,3 +129,13 @@ paths, the cause and the fix.
      - n/a
      - layout of R10
      - r11_survivors.rst
+   * - R12
+     - 4856f99
+     - sign-off, whole
+     - +0.543 (sign-off)
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - 45,508 synthesized, 1.267 mm2 of cells, 58.0% routed
+     - r12_final.rst
