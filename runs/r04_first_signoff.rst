@@ -2,7 +2,7 @@ R04: the first whole sign-off run on the routed chip
 ====================================================
 
 The first layout through every stage (clock trees, per-mode hold repair, routing, ECO, spares,
-decap, fill, merge and seal ring) was signed off as a whole, with the RTL of commit 13485ea and
+decap, fill, merge and seal ring) was run through the whole sign-off command, with the RTL of commit 13485ea and
 the flow of commit 078ed1b. The run took 52 minutes on eight cores, the decks 52 of them with the
 extra rules.
 

@@ -3,7 +3,7 @@ R05: the second whole sign-off run
 
 The layout was rebuilt with the spare tie nets renamed and the signal ports on the pads' Metal5
 pins (commits 7691d97 and d5131d2, the decks without the extra rules from commit 2a0691c) and
-signed off as a whole in 39 minutes. Its figures were written to ``runs/signoff.csv``.
+run through the whole sign-off command in 39 minutes. Its figures were written to ``runs/signoff.csv``.
 
 26 checks passed, among them bench (14 of 14), coverage, mutants, gatesim (18 of 18, every bench
 run on the synthesized and the final netlist, so the memory BIST run too), equiv, rtl, structure,

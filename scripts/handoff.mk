@@ -1,6 +1,6 @@
-# Hand-off views of the signed-off layout
+# Hand-off views of the final layout
 
-# Signed-off layout, which the command line can override, and the folder of the views
+# Final layout, which the command line can override, and the folder of the views
 HANDOFF_LAYOUT ?= build/flow/final
 HANDOFF_DEF ?= $(HANDOFF_LAYOUT)/helmsman_chip.def
 HANDOFF_GDS ?= $(HANDOFF_LAYOUT)/helmsman_chip.gds
@@ -37,7 +37,7 @@ define handoff_step
 	@$(2) > $(HANDOFF)/logs/$(1).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1).log; echo "handoff: $(1) failed, see $(HANDOFF)/logs/$(1).log"; exit 1; }
 endef
 
-# Copies of the signed-off GDS and DEF, and the README
+# Copies of the final GDS and DEF, and the README
 $(HANDOFF)/helmsman_chip.gds: $(HANDOFF_LAYOUT_SUMS)
 	cp $(HANDOFF_GDS) $@
 $(HANDOFF)/helmsman_chip.def: $(HANDOFF_LAYOUT_SUMS)

@@ -1,12 +1,14 @@
 Hand-off Views
 ==============
 
-The hand-off views describe the signed-off Helmsman-TWTT chip: the merged GDS, the routed netlist,
-its parasitics, constraints and timing models, and the lists that the package drawing and the
-tester need. ``make handoff`` writes them to ``build/handoff/`` from the final layout in
-``build/flow/final/`` (``HANDOFF_LAYOUT`` names another), and ``manifest.txt`` gives the size,
-SHA-256 and command of each. The small text views are also kept in ``doc/handoff/``, and
-``make handoff-docs`` copies them there from a new build.
+The hand-off views describe the final layout of the Helmsman-TWTT chip: the merged GDS, the
+routed netlist, its parasitics, constraints and timing models, and the lists that the package
+drawing and the tester need. The layout is not signed off. Its whole sign-off run ends open on
+one item, the slew at the output bond pads, which the project's README lists. ``make handoff``
+writes the views to ``build/handoff/`` from the final layout in ``build/flow/final/``
+(``HANDOFF_LAYOUT`` names another), and ``manifest.txt`` gives the size, SHA-256 and command of
+each. The small text views are also kept in ``doc/handoff/``, and ``make handoff-docs`` copies
+them there from a new build.
 
 Views
 -----
