@@ -8,8 +8,9 @@ HANDOFF ?= build/handoff
 HANDOFF_MODES := func shift bist capture
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SMALL := pads.txt keepout.txt scan_chains.txt manifest.txt
-HANDOFF_VIEWS := $(HANDOFF)/helmsman_chip.v $(HANDOFF)/helmsman_chip_pwr.v $(HANDOFF)/helmsman_chip.lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/helmsman_chip_$(corner).spef)
+HANDOFF_NETLISTS := $(HANDOFF)/helmsman_chip.v $(HANDOFF)/helmsman_chip_pwr.v $(HANDOFF)/helmsman_chip.lef
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/helmsman_chip_$(corner).spef)
+HANDOFF_VIEWS := $(HANDOFF_NETLISTS) $(HANDOFF_SPEF)
 HANDOFF_ENV = HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_OUT=$(HANDOFF)
 
 # Sessions run one at a time, with 4 threads at most
@@ -46,10 +47,15 @@ $(HANDOFF)/README.rst: doc/handoff/README.rst
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-# Netlists, parasitics at three corners and the abstract
-$(HANDOFF_VIEWS) &: $(HANDOFF_LAYOUT_SUMS) scripts/handoff/views.tcl flow/setup.tcl
+# Netlists and the abstract
+$(HANDOFF_NETLISTS) &: $(HANDOFF_LAYOUT_SUMS) scripts/handoff/views.tcl flow/setup.tcl
 	$(call handoff_step,views,$(HANDOFF_ENV) $(PNR_RUN) scripts/handoff/views.tcl)
 	@grep "^handoff:" $(HANDOFF)/logs/views.log
+
+# Parasitics at three corners, extracted as sign-off extracts them
+$(HANDOFF_SPEF) &: $(HANDOFF_LAYOUT_SUMS) scripts/handoff/spef.tcl flow/setup.tcl
+	$(call handoff_step,spef,$(HANDOFF_ENV) $(VIEW_RUN) scripts/handoff/spef.tcl)
+	@grep "^handoff:" $(HANDOFF)/logs/spef.log
 
 # Constraints of each mode, written flat on the routed trees and read back alone
 $(HANDOFF)/helmsman_%.sdc: $(HANDOFF_VIEWS) scripts/handoff/mode_sdc.tcl scripts/handoff/check_sdc.tcl scripts/handoff/corner.tcl \

@@ -53,8 +53,11 @@ Parasitics
 ~~~~~~~~~~
 
 The routed layout is extracted once with the platform's OpenRCX rules
-(``IHP_rcx_patterns.rules``), and the nominal result is written as the typical SPEF. The slow and
-fast files are that same file with ``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF`` in place of
+(``IHP_rcx_patterns.rules``) in OpenROAD, and the nominal result is written as the typical SPEF.
+On the final layout this extraction gives the same 64,724 nets, total capacitance (660.29 pF)
+and total resistance as the sign-off command's. The router's own extraction of the same layout with the
+same rules gives 691.32 pF, which is why the views are not extracted there. The slow and fast
+files are the typical file with ``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF`` in place of
 ``*C_UNIT 1 PF``, which scales every capacitance, coupling included, by the factors that the
 sign-off extraction applies at maximum and minimum RC. Resistance stays at nominal in all three.
 A reader that accepts only whole capacitance units needs the values scaled in place instead.

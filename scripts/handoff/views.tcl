@@ -25,27 +25,9 @@ write_verilog -remove_cells $physical $out/helmsman_chip.v
 write_verilog -include_pwr_gnd $out/helmsman_chip_pwr.v
 puts "handoff: wrote the netlists, [llength $physical] cell kinds left out of the logical one"
 
-# Extract once at nominal, then give the slow and fast files their capacitance scale in C_UNIT
-# The sign-off extraction scales capacitance alone, by 1.12 at maximum and 0.88 at minimum, and resistance stays
-# at nominal in all three files.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $out/helmsman_chip_typ.spef
-set channel [open $out/helmsman_chip_typ.spef]
-set text [read $channel]
-close $channel
-set unit [string first "*C_UNIT 1 PF" $text]
-if {$unit < 0} { error "handoff: no '*C_UNIT 1 PF' line in the extracted SPEF" }
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    set channel [open $out/helmsman_chip_$corner.spef w]
-    puts -nonewline $channel [string replace $text $unit [expr {$unit + 11}] "*C_UNIT $scale PF"]
-    close $channel
-}
-unset text
-puts "handoff: wrote SPEF at typ, slow (C x 1.12) and fast (C x 0.88)"
-
 # Give VDD and VSS their bond pads as pins, as IOVDD and IOVSS have, in place of the grid's top straps
 # The layout feeds the sign-off's grid checks over the straps, but the package sees the bond pads. This changes the
-# session's copy only, after the netlists and the extraction are written.
+# session's copy only, after the netlists are written.
 foreach name {VDD VSS} {
     set bterm [$block findBTerm $name]
     foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
