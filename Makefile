@@ -4,6 +4,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/bist.mk
 include scripts/handoff.mk
+include scripts/fill_rc.mk
 
 FLOW := build/flow
 STAMPS := $(FLOW)/stamps

@@ -139,3 +139,13 @@ paths, the cause and the fix.
      - 0
      - 45,508 synthesized, 1.267 mm2 of cells, 58.0% routed
      - r12_final.rst
+   * - R13
+     - 33d2681
+     - timing with the fill in the parasitics
+     - +0.330 (fill grounded)
+     - 0
+     - +0.075 (fast)
+     - n/a
+     - n/a
+     - layout of R12
+     - r13_fill_parasitics.rst
