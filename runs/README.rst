@@ -140,7 +140,7 @@ paths, the cause and the fix.
      - 45,508 synthesized, 1.267 mm2 of cells, 58.0% routed
      - r12_final.rst
    * - R13
-     - 33d2681
+     - 9a24ee4
      - timing with the fill in the parasitics
      - +0.330 (fill grounded)
      - 0
