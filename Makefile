@@ -237,4 +237,4 @@ signoff: $(FINAL_DB) layout
 	$(MAKE) handoff spare-report
 	$(SIGNOFF) run signoff/helmsman.toml --out build/signoff/helmsman -j 8 $(SIGNOFF_ARGS) | tee build/signoff_run.log
 	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/signoff_run.log
-	$(MAKE) checks test-checks ir-report test-handoff bist-timed test-bist-timed
+	$(MAKE) checks test-checks ir-report test-handoff bist-timed test-bist-timed fill-rc-report
