@@ -230,6 +230,16 @@ $(FINAL_DB): $(FINAL_GDS) scripts/export_db.tcl flow/setup.tcl
 	$(call run_stage,export,EXPORT_DEF=$(FINAL_DEF) EXPORT_DB=$@ $(VIEW_RUN) scripts/export_db.tcl)
 export: $(FINAL_DB)
 
+# DRC of the final GDS with the kit's extra rules as well, which the sign-off configuration leaves out as at a release
+DRC_EXTRA := build/drc_extra
+.PHONY: drc-extra
+drc-extra: $(FINAL_DB)
+	@mkdir -p $(DRC_EXTRA)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/helmsman.toml > $(DRC_EXTRA)/helmsman.toml
+	@grep -q "^extra_rules = true$$" $(DRC_EXTRA)/helmsman.toml || { echo "FAIL drc-extra: no extra_rules line to set"; exit 1; }
+	$(SIGNOFF) run $(DRC_EXTRA)/helmsman.toml --only drc --out $(DRC_EXTRA)/run -j 8 | tee $(DRC_EXTRA)/run.log
+	@grep -q "^PASS  drc" $(DRC_EXTRA)/run.log
+
 # Whole sign-off from a clean checkout: layout to GDS, the hand-off views that the command compares with their
 # committed copies, the sign-off command, then the project's checks and reports with their failure cases. The IR
 # report takes the activity of the command's own workload run.

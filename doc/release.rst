@@ -53,5 +53,6 @@ Known limitations
 -----------------
 
 The README's open items apply to this release. In short, the bond pads' slew item is open, six
-mutants survive the bench within its bars, the kit's extra DRC rules were not run, and the
-floating fill is not in the extracted parasitics.
+mutants survive the bench within its bars, and the floating fill is not in the parasitics that
+sign-off reads. With the fill extracted as grounded metal every mode still passes (R13), and the
+kit's extra DRC rules, which sign-off leaves out, found nothing on the final GDS (R14).

@@ -149,3 +149,13 @@ paths, the cause and the fix.
      - n/a
      - layout of R12
      - r13_fill_parasitics.rst
+   * - R14
+     - 4856f99
+     - sign-off DRC with the extra rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - layout of R12
+     - r14_extra_rules.rst
