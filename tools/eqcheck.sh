@@ -1,16 +1,19 @@
 #!/usr/bin/env bash
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a laid-out netlist with the RTL
 set -euo pipefail
 
-# Take the flow's build folder and the file list
+# Take the flow's build folder, the file list, the netlist (the placed one unless named) and the work folder's name
 build=$1
 file_list=${2:-rtl/files.f}
+netlist=${3:-$build/place/helmsman_chip.v}
+work_name=${4:-equivalence}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+[[ -f $netlist ]] || { echo "eqcheck: no netlist $netlist" >&2; exit 1; }
 # eqcheck refuses paths through links, so work in the real folder
-work=$(mkdir -p "$build/equivalence" && cd "$build/equivalence" && pwd -P)
+work=$(mkdir -p "$build/$work_name" && cd "$build/$work_name" && pwd -P)
 rm -rf "$work/in"
 mkdir -p "$work/in"
-echo "eqcheck: working in $work"
+echo "eqcheck: $netlist against the RTL, working in $work"
 
 libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
       "$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib")
@@ -37,12 +40,12 @@ gatesyn ref --top helmsman_chip "${lib_words[@]}" --all-boxes --remove-port scan
 perl tools/eqcheck_pads.pl "$work/in/ref.v" > "$work/in/ref_wires.v"
 mv "$work/in/ref_wires.v" "$work/in/ref.v"
 
-# Placed netlist, with the scan outputs turned into inner wires
+# Netlist, with the scan outputs turned into inner wires
 perl -0pe '
     s/(module\s+helmsman_chip\s*\([^;]*?)\s*,\s*scan_out\s*\)/$1)/s;
     s/(module\s+helmsman_chip\s*\()\s*scan_out\s*,/$1/s;
     s/^(\s*)output(\s+(\[\d+:\d+\]\s*)?)scan_out\s*;/$1wire$2scan_out;/m;
-' "$build/place/helmsman_chip.v" | perl tools/eqcheck_pads.pl > "$work/in/net.v"
+' "$netlist" | perl tools/eqcheck_pads.pl > "$work/in/net.v"
 if grep -Eq '^\s*output.*\bscan_out\b' "$work/in/net.v"; then
     echo "eqcheck: scan_out is still an output of the netlist" >&2
     exit 1
