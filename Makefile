@@ -23,7 +23,7 @@ PDN_DB := $(FLOW)/pdn/helmsman_chip.odb
 PLACE_DB := $(FLOW)/place/helmsman_chip.odb
 PLACE_DEF := $(FLOW)/place/helmsman_chip.def
 
-.PHONY: all synth unit-sizes floorplan place cts clock-report route eco fill gds layout timing timing-cts early equivalence check-floorplan test-check-floorplan image clean bench bench-long ci check-model export signoff FORCE
+.PHONY: all synth unit-sizes floorplan place cts clock-report route eco fill gds layout timing timing-cts early equivalence equivalence-synth test-equivalence-synth check-floorplan test-check-floorplan image clean bench bench-long ci check-model export signoff FORCE
 all: place timing check-floorplan
 
 # Refresh a stamp only when the sums of its inputs change
@@ -182,6 +182,29 @@ $(FLOW)/equivalence/passed: $(STAMPS)/equivalence.sums
 	@touch $@
 equivalence: $(FLOW)/equivalence/passed
 
+# Equivalence of the synthesized netlist with the RTL in full, which the sign-off command's own comparison leaves
+# to random simulation at 47 points of the tracking multiplier; sign-off then proves the routed netlist equal to it
+$(STAMPS)/equivalence_synth.sums: $(SYNTH_NETLIST) $(RTL_LIST) $(RTL_FILES) $(EQ_FILES) FORCE
+	$(stamp)
+$(FLOW)/equivalence_synth/passed: $(STAMPS)/equivalence_synth.sums
+	@rm -f $@
+	$(call run_stage,equivalence_synth,$(EQ_RUN) $(FLOW) $(RTL_LIST) $(SYNTH_NETLIST) equivalence_synth)
+	@tail -2 $(FLOW)/logs/equivalence_synth.log
+	@touch $@
+equivalence-synth: $(FLOW)/equivalence_synth/passed
+
+# The same proof must find a difference once one AND gate of the netlist is made an OR gate
+# Exit status 1 is a found difference, 2 an undecided proof, which would not count.
+test-equivalence-synth: $(SYNTH_NETLIST)
+	@mkdir -p $(FLOW)/equivalence_case
+	awk '!done && /^  sg13g2_and2_1 / { sub(/sg13g2_and2_1/, "sg13g2_or2_1"); done = 1 } { print }' $(SYNTH_NETLIST) \
+	    > $(FLOW)/equivalence_case/helmsman_chip.v
+	@! cmp -s $(SYNTH_NETLIST) $(FLOW)/equivalence_case/helmsman_chip.v || { echo "make: no AND gate to change"; exit 1; }
+	@$(EQ_RUN) $(FLOW) $(RTL_LIST) $(FLOW)/equivalence_case/helmsman_chip.v equivalence_case_run > $(FLOW)/logs/test_equivalence_synth.log 2>&1; \
+	    status=$$?; tail -2 $(FLOW)/logs/test_equivalence_synth.log; \
+	    test $$status -eq 1 || { echo "make: the changed netlist gave exit status $$status, not a difference"; exit 1; }
+	@echo "make: the equivalence proof found the changed gate, as it should"
+
 # The project's own floorplan and scan check on the placed design
 check-floorplan: $(PLACE_DEF)
 	CHECK_DEF=$(PLACE_DEF) $(VIEW_RUN) scripts/check_floorplan.tcl
@@ -213,7 +236,7 @@ bench-long:
 	BENCH_OUT=$(BENCH_LONG_OUT) JOBS=1 $(BENCH_LONG_RUN) $(BENCH_LONG_TESTS)
 
 # Continuous integration: bench, flow through placement, equivalence, constraints and floorplan
-ci: bench check-model place timing equivalence early check-floorplan test-check-floorplan
+ci: bench check-model place timing equivalence equivalence-synth test-equivalence-synth early check-floorplan test-check-floorplan
 
 # The reference model checked against itself
 check-model:
@@ -247,4 +270,5 @@ signoff: $(FINAL_DB) layout
 	$(MAKE) handoff spare-report
 	$(SIGNOFF) run signoff/helmsman.toml --out build/signoff/helmsman -j 8 $(SIGNOFF_ARGS) | tee build/signoff_run.log
 	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/signoff_run.log
-	$(MAKE) checks test-checks ir-report test-handoff bist-timed test-bist-timed fill-rc-report
+	$(MAKE) checks test-checks equivalence-synth test-equivalence-synth ir-report test-handoff bist-timed test-bist-timed \
+	    fill-rc-report
