@@ -17,6 +17,12 @@ write_spef $out/helmsman_chip_typ.spef
 set channel [open $out/helmsman_chip_typ.spef]
 set text [read $channel]
 close $channel
+
+# Blank the write date, so that a rebuild from the same layout gives the same files
+if {[regsub {\*DATE "[^"]*"} $text {*DATE ""} text] != 1} { error "handoff: no '*DATE' line in the extracted SPEF" }
+set channel [open $out/helmsman_chip_typ.spef w]
+puts -nonewline $channel $text
+close $channel
 set unit [string first "*C_UNIT 1 PF" $text]
 if {$unit < 0} { error "handoff: no '*C_UNIT 1 PF' line in the extracted SPEF" }
 dict for {corner scale} $capacitance_scale {
