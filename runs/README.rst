@@ -159,3 +159,13 @@ paths, the cause and the fix.
      - 0
      - layout of R12
      - r14_extra_rules.rst
+   * - R15
+     - e4cb7fd
+     - sign-off, whole; failed on the dated hand-off SPEF
+     - +0.543 (sign-off)
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - layout of R12
+     - r15_dated_spef.rst
