@@ -34,3 +34,7 @@ command leaves uncounted are the same in both runs. There are 727 where the kit'
 their bond pads, and 230 ``NW.b1`` markers in the lowest 73 um of the 256x64 SRAM
 ``u_ring_ram1``. Both sets lie inside cells that the command takes as the kit's black boxes (the
 SRAMs, pads, bond pads, corners and I/O fillers), which neither run checks inside.
+
+The run above used a hand-made copy of the configuration. ``make drc-extra``, as committed in
+34b806b, was then run on the same GDS and also passed (3 of 3 items, 863 rules, 67 minutes on a
+machine shared with other runs).
