@@ -12,11 +12,11 @@ Design status
 -------------
 
 The chip is routed, filled and merged, and is not signed off. The closing run of the sign-off
-command (R12) passes every check but the electrical check's slew on the output bond pads, which
+command (R16) passes every check but the electrical check's slew on the output bond pads, which
 stands in ``signoff/pending`` as a fault of the command, and the README lists what is open. The RTL
 is frozen, and the die size and keep-out are derived from its placed design. At the peak workload
 the chip draws 39.0 mW at the typical corner, and the static drop is 0.22% on ``VDD`` and 0.19% on
-``VSS`` (R12).
+``VSS`` (R16).
 
 Supplies and pads
 -----------------

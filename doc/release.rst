@@ -2,11 +2,12 @@ Release 1.0
 ===========
 
 Release 1.0 hands on the final layout of Helmsman-TWTT: the RTL frozen at commit 13485ea, laid
-out flat in IHP SG13G2 at 137 MHz by the flow of commit 4856f99, and run through the whole
-sign-off command in R12. Commits after 4856f99 change documents, comments and run records only,
-so a clean checkout of this release rebuilds the same netlist and GDS.
+out flat in IHP SG13G2 at 137 MHz, and run through the whole sign-off command in R16 on commit
+1634e1f. The layout is the same as that of R12 on commit 4856f99, byte for byte in the GDS. Later
+commits change documents and run records only, so a clean checkout of this release rebuilds the
+same netlist, GDS and hand-off views.
 
-The layout is **not signed off**. R12 ends in SIGNOFF OPEN with one item open, the electrical
+The layout is **not signed off**. R16 ends in SIGNOFF OPEN with one item open, the electrical
 check's slew at the 18 output bond pads, which stands in ``signoff/pending`` as a fault of the
 command. Every other check of the command passes, and so do the project's own checks.
 
@@ -39,13 +40,13 @@ notes in ``doc/handoff/README.rst`` describe each one and how it was written.
    * - Spare cells and decap
      - ``doc/handoff/spares.txt``
    * - Run records
-     - ``runs/``, with R12 as the closing run
+     - ``runs/``, with R16 as the closing run
 
 Rebuilding
 ----------
 
 ``make signoff`` on a clean checkout rebuilds the layout from the RTL, writes the views, runs the
-whole sign-off command and then the project's checks. It took 116 minutes on 8 threads in R12.
+whole sign-off command and then the project's checks. It took 137 minutes on 8 threads in R16.
 The sign-off command reads the committed pad list, keep-out, scan chain list, manifest and spare
 report and compares each with the one just built.
 

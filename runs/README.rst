@@ -169,3 +169,13 @@ paths, the cause and the fix.
      - 0
      - layout of R12
      - r15_dated_spef.rst
+   * - R16
+     - 1634e1f
+     - sign-off, whole
+     - +0.543 (sign-off)
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - 45,508 synthesized, 1.267 mm2 of cells, 58.0% routed
+     - r16_final.rst
