@@ -7,6 +7,7 @@ simulator=${BENCH_SIMULATOR:-poppy}
 out=${BENCH_OUT:-build/sim}
 seed=${SEED:-1}
 jobs=${JOBS:-8}
+design=${DESIGN_JSON:-design.json}
 mkdir -p "$out"
 
 case "$simulator" in
@@ -16,11 +17,14 @@ esac
 command -v "$simulator" > /dev/null || { echo "bench_sim: $simulator not found"; exit 1; }
 test -n "${PDK_ROOT:-}" || { echo "bench_sim: PDK_ROOT is not set"; exit 1; }
 
-# Collect the runs, the bench files and the clock period from the design description
-mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
-mapfile -t bench_files < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]')
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# Collect the sources, the runs, the bench files and the clock period from the design description
+test -f "$design" || { echo "bench_sim: no design description $design"; exit 1; }
+mapfile -t rtl_files < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design")
+mapfile -t runs < <(python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
+mapfile -t bench_files < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["bench"]["files"]]' "$design")
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+test ${#rtl_files[@]} -gt 0 || { echo "bench_sim: $design lists no source"; exit 1; }
 
 # Take the runs from the arguments instead, one quoted string of plusargs a run ("+test=resets +seed=2")
 if [ $# -gt 0 ]; then
@@ -31,7 +35,7 @@ test ${#runs[@]} -gt 0 || { echo "bench_sim: no runs"; exit 1; }
 # Write the file list: RTL, the kit's memory, pad and cell models, then the bench
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 {
-  echo "-f rtl/files.f"
+  printf '%s\n' "${rtl_files[@]}"
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"

@@ -18,10 +18,11 @@ for file in "$netlist" "$sdf"; do
 done
 
 # Take the bench and the core clock period from the design description
-mapfile -t bench_files < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]')
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-test ${#bench_files[@]} -gt 0 && test -n "$top" && test -n "$period" || { echo "FAIL bist_timed: design.json unread"; exit 1; }
+design=${DESIGN_JSON:-design.json}
+mapfile -t bench_files < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["bench"]["files"]]' "$design")
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+test ${#bench_files[@]} -gt 0 && test -n "$top" && test -n "$period" || { echo "FAIL bist_timed: $design unread"; exit 1; }
 
 # Write the file list: the package, the kit's models with their specify blocks, the netlist, the bench
 # FUNCTIONAL stays undefined, because it takes the specify blocks out of the SRAM models.
