@@ -140,16 +140,20 @@ FINAL_DEF := $(FLOW)/final/helmsman_chip.def
 FINAL_GDS := $(FLOW)/final/helmsman_chip.gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 LAYOUT_SIZES = $(shell echo 'source flow/config.tcl; puts "$$die_side $$core_margin $$keepout_side"' | tclsh)
+# Merge a final DEF into its GDS: $(1) is the folder, $(2) the prefix of the logs
+define merge_gds
+	$(call run_stage,$(2)gds_merge,klayout -b -r flow/gds.py -rd source=$(1)/helmsman_chip.def -rd target=$(1)/helmsman_chip_merged.gds)
+	$(call run_stage,$(2)gds_seal,PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$(word 1,$(LAYOUT_SIZES)) -rd height=$(word 1,$(LAYOUT_SIZES)) \
+	    -rd input=$(1)/helmsman_chip_merged.gds -rd output=$(1)/helmsman_chip_sealed.gds)
+	$(call run_stage,$(2)gds_fill,klayout -b -r flow/gds_fill.py -rd source=$(1)/helmsman_chip_sealed.gds -rd target=$(1)/helmsman_chip.gds \
+	    -rd core_low=$(word 2,$(LAYOUT_SIZES)) -rd keepout_side=$(word 3,$(LAYOUT_SIZES)))
+	@grep -h "^gds" $(FLOW)/logs/$(2)gds_merge.log $(FLOW)/logs/$(2)gds_fill.log
+endef
 $(FINAL_GDS): $(FILL_DB) flow/gds.py flow/gds_fill.py flow/config.tcl
 	@mkdir -p $(FLOW)/final
 	cp $(FLOW)/fill/helmsman_chip.def $(FINAL_DEF)
-	$(call run_stage,gds_merge,klayout -b -r flow/gds.py -rd source=$(FINAL_DEF) -rd target=$(FLOW)/final/helmsman_chip_merged.gds)
-	$(call run_stage,gds_seal,PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	    -rd width=$(word 1,$(LAYOUT_SIZES)) -rd height=$(word 1,$(LAYOUT_SIZES)) \
-	    -rd input=$(FLOW)/final/helmsman_chip_merged.gds -rd output=$(FLOW)/final/helmsman_chip_sealed.gds)
-	$(call run_stage,gds_fill,klayout -b -r flow/gds_fill.py -rd source=$(FLOW)/final/helmsman_chip_sealed.gds -rd target=$@ \
-	    -rd core_low=$(word 2,$(LAYOUT_SIZES)) -rd keepout_side=$(word 3,$(LAYOUT_SIZES)))
-	@grep -h "^gds" $(FLOW)/logs/gds_merge.log $(FLOW)/logs/gds_fill.log
+	$(call merge_gds,$(FLOW)/final,)
 gds: $(FINAL_GDS)
 
 # Parasitics of the filled layout at each corner, for the project's checks
@@ -272,3 +276,6 @@ signoff: $(FINAL_DB) layout
 	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/signoff_run.log
 	$(MAKE) checks test-checks equivalence-synth test-equivalence-synth ir-report test-handoff bist-timed test-bist-timed \
 	    fill-rc-report
+
+# Release 1.1, after the rules of release 1.0 that it names
+include scripts/eco1.mk

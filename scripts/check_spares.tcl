@@ -29,9 +29,29 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 proc um {value} { global dbu; expr {$value / double($dbu)} }
 
+# A spare is tied when every input comes from a tie cell
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { return [string match sg13g2_tie* [[[$other getInst] getMaster] getName]] }
+    }
+    return 0
+}
+proc all_tied {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ![tied $iterm]} { return 0 }
+    }
+    return 1
+}
+
 # Sort the instances: filler cells apart, spares by name, their tie cells counted with no spare
+# After a metal change (SPARE_USED=1) a spare with an input that is no longer tied serves the design: it is
+# neither counted nor grouped as a spare.
+set used_allowed [expr {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED)}]
 set instances 0
 set spares {}
+set used {}
 set spare_cells 0
 set decap_area 0.0
 set fill_area 0.0
@@ -46,12 +66,19 @@ foreach inst [$block getInsts] {
     } elseif {![string match sg13g2_Filler* $name]} {
         incr instances
         if {[string match $pattern [$inst getName]]} {
+            if {$used_allowed && ![string match sg13g2_tie* $name] && ![all_tied $inst]} {
+                lappend used [$inst getName]
+                continue
+            }
             lappend spares $inst
             if {![string match sg13g2_tie* $name]} { incr spare_cells }
         }
     }
 }
 puts [format "check_spares: %d instances besides filler cells, %d match %s" $instances [llength $spares] $pattern]
+if {$used_allowed} {
+    puts "check_spares: [llength $used] spare cells in use, left out: [lsort -dictionary $used]"
+}
 
 # Share of spare cells, tie cells left out
 set share [expr {$instances ? double($spare_cells) / $instances : 0.0}]
@@ -114,14 +141,6 @@ foreach inst $spares { dict lappend groups [find $inst] $inst }
 puts "check_spares: [dict size $groups] spare groups"
 
 # Check each group: a flop, a mux and another gate, every input tied to a tie cell
-proc tied {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return 0 }
-    foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { return [string match sg13g2_tie* [[[$other getInst] getMaster] getName]] }
-    }
-    return 0
-}
 set incomplete {}
 set untied {}
 set centres {}
@@ -229,6 +248,9 @@ if {[info exists ::env(SPARE_REPORT)]} {
         "# Layout: [expr {[info exists ::env(SPARE_LAYOUT_ID)] ? $::env(SPARE_LAYOUT_ID) : $::env(CHECK_DEF)}]" \
         "# Each group is named by the first of its cells. Its centre is the mean of its cells' origins in um, its" \
         "# kind lists its cells, and ties names its tie nets." {*}$verdicts]
+    if {$used_allowed} {
+        lappend lines "used [llength $used]: [join [lsort -dictionary $used] { }]"
+    }
     set letter 0
     foreach cells $kinds {
         set counts [dict create]
