@@ -118,5 +118,27 @@ eco-signoff: $(ECO1_FINAL_DB) $(ECO1_SYNTH) $(ECO1_TIMING)/summary.txt
 	$(MAKE) eco-handoff
 	$(SIGNOFF) run signoff/helmsman_eco1.toml --out build/signoff/helmsman_eco1 -j 8 $(SIGNOFF_ARGS) | tee build/signoff_eco1_run.log
 	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/signoff_eco1_run.log
-	$(MAKE) eco-checks eco-test-checks eco-equivalence-synth eco-ir-report eco-bist-timed eco-unit test-eco-unit
+	$(MAKE) eco-checks eco-test-checks eco-check-base-layers test-eco-check-base-layers eco-equivalence-synth eco-ir-report \
+	    eco-bist-timed eco-unit test-eco-unit
 .PHONY: eco-signoff
+
+# Base layers of the ECO's GDS against release 1.0's: every layer but Metal1 to Metal5 and their vias
+# Release 1.0's GDS is read as it stands, so that this check never starts release 1.0's flow.
+eco-check-base-layers: $(ECO1_FINAL_GDS) scripts/check_base_layers.py
+	@test -f $(FINAL_GDS) || { echo "FAIL base_layers: no release 1.0 GDS $(FINAL_GDS)"; exit 1; }
+	@mkdir -p build/checks_eco1
+	klayout -b -r scripts/check_base_layers.py -rd reference=$(FINAL_GDS) -rd changed=$(ECO1_FINAL_GDS) \
+	    > build/checks_eco1/base_layers.log 2>&1; status=$$?; grep "^PASS\|^FAIL" build/checks_eco1/base_layers.log; exit $$status
+
+# A GatPoly bar added beside a moved Metal2 wire must fail, on GatPoly alone
+test-eco-check-base-layers: scripts/check_base_layers.py tests/cases/base_layer_change.py
+	@mkdir -p build/checks_eco1/tests
+	klayout -b -r tests/cases/base_layer_change.py -rd output=build/checks_eco1/tests
+	@if klayout -b -r scripts/check_base_layers.py -rd reference=build/checks_eco1/tests/reference.gds \
+	    -rd changed=build/checks_eco1/tests/changed.gds > build/checks_eco1/tests/base_layers.log 2>&1; then \
+	    echo "make: check_base_layers passed an added GatPoly bar"; exit 1; fi
+	@grep -q "^FAIL base_layers: 1 of 2 layers differ: 5/0" build/checks_eco1/tests/base_layers.log || \
+	    { echo "make: check_base_layers failed for another reason"; cat build/checks_eco1/tests/base_layers.log; exit 1; }
+	@grep "^FAIL" build/checks_eco1/tests/base_layers.log
+	@echo "make: check_base_layers refused the added GatPoly bar and let the moved wire stand, as it should"
+.PHONY: eco-check-base-layers test-eco-check-base-layers
