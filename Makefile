@@ -240,7 +240,8 @@ bench-long:
 	BENCH_OUT=$(BENCH_LONG_OUT) JOBS=1 $(BENCH_LONG_RUN) $(BENCH_LONG_TESTS)
 
 # Continuous integration: bench, flow through placement, equivalence, constraints and floorplan
-ci: bench check-model place timing equivalence equivalence-synth test-equivalence-synth early check-floorplan test-check-floorplan
+ci: bench check-model place timing equivalence equivalence-synth test-equivalence-synth early check-floorplan test-check-floorplan \
+    eco-bench eco-unit test-eco-unit
 
 # The reference model checked against itself
 check-model:
@@ -269,13 +270,15 @@ drc-extra: $(FINAL_DB)
 
 # Whole sign-off from a clean checkout: layout to GDS, the hand-off views that the command compares with their
 # committed copies, the sign-off command, then the project's checks and reports with their failure cases. The IR
-# report takes the activity of the command's own workload run.
+# report takes the activity of the command's own workload run. Release 1.1's ECO and its own sign-off follow.
 signoff: $(FINAL_DB) layout
 	$(MAKE) handoff spare-report
 	$(SIGNOFF) run signoff/helmsman.toml --out build/signoff/helmsman -j 8 $(SIGNOFF_ARGS) | tee build/signoff_run.log
 	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/signoff_run.log
 	$(MAKE) checks test-checks equivalence-synth test-equivalence-synth ir-report test-handoff bist-timed test-bist-timed \
 	    fill-rc-report
+	$(MAKE) eco-signoff
 
 # Release 1.1, after the rules of release 1.0 that it names
 include scripts/eco1.mk
+include scripts/eco1_tests.mk
