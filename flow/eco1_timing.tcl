@@ -22,14 +22,14 @@ close $channel
 report_checks -corner slow -path_delay max -group_path_count 5 -format end -digits 3 >> $report
 report_checks -corner fast -path_delay min -group_path_count 5 -format end -digits 3 >> $report
 report_checks -corner slow -path_delay min -group_path_count 5 -format end -digits 3 >> $report
-set eco_setup ""
-set eco_hold ""
+set eco_setup n/a
+set eco_hold n/a
 if {[llength [get_nets -quiet eco1_*]] > 0} {
     set eco_nets [get_nets eco1_*]
     report_checks -corner slow -path_delay max -through $eco_nets -group_path_count 3 -digits 3 >> $report
     report_checks -corner fast -path_delay min -through $eco_nets -group_path_count 3 -digits 3 >> $report
-    set eco_setup [format "%.3f" [get_property [lindex [find_timing_paths -through $eco_nets -path_delay max -corner slow] 0] slack]]
-    set eco_hold [format "%.3f" [get_property [lindex [find_timing_paths -through $eco_nets -path_delay min -corner fast] 0] slack]]
+    set eco_setup [format "%.3f ns" [get_property [lindex [find_timing_paths -through $eco_nets -path_delay max -corner slow] 0] slack]]
+    set eco_hold [format "%.3f ns" [get_property [lindex [find_timing_paths -through $eco_nets -path_delay min -corner fast] 0] slack]]
 }
 # Take hold at the DAC pads out of the figures
 # With both corners loaded, the forwarded DAC clock carries the slow corner's latency at the fast one too, so hold
@@ -44,5 +44,5 @@ proc worst_hold {corner} {
 set setup [sta::worst_slack -max -corner slow]
 set hold_slow [worst_hold slow]
 set hold_fast [worst_hold fast]
-puts [format "eco1_timing: %s setup %.3f ns, hold %.3f ns slow, %.3f ns fast, through the ECO's nets setup %s ns, hold %s ns" \
+puts [format "eco1_timing: %s setup %.3f ns, hold %.3f ns slow, %.3f ns fast, through the ECO's nets setup %s, hold %s" \
           $mode $setup $hold_slow $hold_fast $eco_setup $eco_hold]
