@@ -6,6 +6,7 @@ DR-15 come from that review. Rows SR-1 to SR-5 come from a second review of the 
 which changed some of the earlier fixes (SR-4 tightens DR-10). Rows IR-1 to IR-7 form the group
 found during implementation. IR-1 and IR-2 came up when the steering and the message timing were
 worked through the units' specifications, and IR-3 to IR-7 in the runs of the top-level testbench.
+Rows ECO-1 to ECO-5, in a section of their own, come from the review of release 1.1's change.
 Each row gives the case that fails without the fix, the fix that was adopted, and the testbench run
 (``+test=NAME``) or flow step that must show it. The status is updated when that run or step
 passes.
@@ -283,3 +284,77 @@ passes.
        chips for j = 0 to ``search_steps``. The window at 0 covers delays from 0 since IR-5.
      - |workload| (64 steps) and |search| (one step)
      - shown
+
+Frame adjustment ECO
+--------------------
+
+Release 1.1 fixes a ``FRAME_ADJ`` write that release 1.0 can lose without trace when the clock
+filter's request comes in the cycle in which the write is decoded. The change is made as a
+metal-only ECO on release 1.0's routed layout. It was reviewed once before design work, against the
+requirements and the released design, and rows ECO-1 to ECO-5 come from that review. The runs
+named here are those of release 1.1's testbench and of the checks on the ECO netlist and layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - ECO-1
+     - If the decode of the write gated only ``filter_adj_taken``, the front end would still
+       take the filter's step of -1 in the decode cycle while the filter, told that nothing was
+       taken, would not record it. The node's time would move by 25 ns that the filter does not
+       see, and the write would still be refused one cycle later. Gating only the request to the
+       front end fails the other way, with a step recorded but not applied.
+     - high
+     - The filter's request is gated with the decode once, before it branches, and the one
+       gated net drives both the front end's request and ``filter_adj_taken``.
+     - |steer|, a write decoded in each cycle from two before to two after the filter's request,
+       and every adjustment of the time base compared with the steps that the filter recorded
+     - open
+   * - ECO-2
+     - Holding a cut filter request until the front end is free would apply a step decided a
+       frame earlier. Together with the written adjustment in the same frame, it could take the
+       offset to 0.511 chip, past the hold's limit of 3/8 chip. In release 1.0 the request lasts
+       one cycle a frame and is not held.
+     - medium
+     - No request is held. A cut request is dropped, and the filter decides again at its next
+       frame. Its step is taken once the written adjustment has been applied.
+     - |steer|, the written adjustment and the filter's step in one frame, with the frames'
+       adjustments and the filter's steps compared
+     - open
+   * - ECO-3
+     - Both new flops in one scan chain give it 2,584 flops against 2,582, and the floorplan
+       check allows chains to differ by one flop. Writing the new chain list over the committed
+       scan chain list breaks the check in release 1.0's sign-off that compares the committed list
+       with the rebuilt one.
+     - medium
+     - One flop goes into each of two chains of 2,582 flops. Release 1.1's chain list is a new
+       file. Each flop takes its clock from the leaf net of its scan neighbours, because no spare
+       group holds a hold buffer.
+     - Scan shift simulation through every chain of the ECO netlist and the floorplan check on
+       the ECO layout (``make eco-checks``), and release 1.0's rebuilt check in its own sign-off
+     - open
+   * - ECO-4
+     - Taking both flops from the nearest kind B group leaves its 200 um square without a spare
+       flop, and with the enable bit clocked by ``clk_core``, which needs a mux, also without a
+       mux. The spare check finds spares by name, so it then fails on the rewired cells.
+     - medium
+     - The flops come from two groups, and the enable bit is clocked by the ``IRQ_EN`` word's
+       gated clock, so it needs no mux. Every group keeps a flop, a mux and a gate. The spare
+       check of the ECO layout counts only cells whose inputs are still tied.
+     - Spare report on the ECO layout (share, coverage, ties)
+     - open
+   * - ECO-5
+     - A refused write and a clear of ``STATUS`` bit 11 in one cycle cannot be made at the
+       ports, because the clear is a second SPI transfer some 290 core cycles after the write.
+       A mutant in which the clear wins therefore survives the top-level testbench.
+     - low
+     - A unit test of the register block drives its inputs directly and builds the case. A
+       mutant that only this test catches is listed with that reason.
+     - Register block unit test (``make eco-unit``)
+     - open

@@ -1,5 +1,112 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional fix, made as a metal-only ECO on release 1.0's
+routed layout. It stops a host write to ``FRAME_ADJ`` from being lost without trace when the clock
+filter asks for its own adjustment at about the same time, and it flags every write that is
+refused. The closing sign-off run of release 1.1 is FIGURE-TBD.
+
+Change
+~~~~~~
+
+The register port decodes a ``FRAME_ADJ`` write in one core cycle and passes it to the front end
+as a strobe in the next. In release 1.0 a filter request made in the decode cycle is taken first,
+so the strobe finds ``frame_adj_pending`` high and the write is refused. The host read
+``frame_adj_pending`` low before it wrote, nothing tells it afterwards, and ``FRAME_ADJ`` reads
+back the value that was dropped. A write made while an adjustment is pending is also refused
+without trace.
+
+Release 1.1 changes the following:
+
+- A write wins over a filter request made in its decode cycle. The filter's request is gated with
+  the decode once, before it branches, so the front end and the filter always agree on whether the
+  filter's step was taken. A cut request is not held. The filter decides again at its next frame,
+  and its step is taken once the written adjustment has been applied, two frames after the cut.
+- ``STATUS`` bit 11, ``frame_adj_dropped`` (W1C), is set whenever the front end refuses a
+  ``FRAME_ADJ`` write, whether the pending adjustment came from the filter or from an earlier
+  write. A write of 1 clears it, and so does ``rst_n``, but the soft resets do not.
+- ``IRQ_EN`` bit 11 (RW, reset 0) enables the flag onto ``sts_irq``. Because it resets to 0, the
+  flag raises no interrupt until you enable it.
+
+``FRAME_ADJ`` still reads back the last value written, which after a refused write is not the
+adjustment applied. The *Interface* document gives the outcome for each cycle of the filter's
+request from two before to two after the write, for both releases, in section Where requests meet.
+
+ECO method
+~~~~~~~~~~
+
+``rtl/`` and ``tb/`` hold release 1.0 as frozen. Release 1.1's changes are patches in ``eco/``,
+and ``make eco-src`` applies them to a copy in ``build/eco1/src``. The RTL patch (``eco/rtl.patch``)
+is written in the shape of the gates that the ECO wires, so that the equivalence check can compare
+the ECO netlist with the patched RTL.
+
+The ECO starts from release 1.0's routed database. No cell is added, moved, resized or removed.
+Two spare flops and about 15 spare gates of the groups near the register block are rewired. The
+flag's flop is clocked by ``clk_core``, and the enable bit's flop by the ``IRQ_EN`` word's gated
+clock, so that it needs no mux. Both take the core reset. The two flops come from different
+groups, and every group keeps a flop, a mux and a gate, so every 200 um square still holds a
+usable spare group. Routing changes on Metal1 to Metal5 only, and the metal fill is redone. The
+spare check of the ECO layout counts only cells whose inputs are still tied, because a rewired
+spare is a functional cell.
+
+The two flops are stitched into scan by routing alone, one into each of two chains of 2,582 flops.
+Three chains then hold 2,583 flops and one holds 2,582, where release 1.0 has 2,583, 2,582, 2,582
+and 2,582. Release 1.1's chain list is a new file. The hand-off files committed for release 1.0
+stay those of release 1.0, because release 1.0's sign-off compares them with its rebuild.
+
+The ECO has its own sign-off configuration with release 1.0's limits, which also requires that no
+cell is added, moved, resized or removed. The *Design Review* document, section Frame adjustment
+ECO, names the testbench run or check that covers each point of the change.
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` on a clean checkout builds release 1.0 first, from ``rtl/`` and the flow, writes
+its hand-off views and runs its sign-off and checks against release 1.0's committed files. It then
+applies the patches, makes the ECO on release 1.0's routed database and runs the ECO's own
+sign-off and checks (``make eco-checks``), with the unit test of the register block
+(``make eco-unit``). The targets of release 1.0 named in the README read ``rtl/`` and are
+unchanged. The whole run takes FIGURE-TBD minutes on 8 threads.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 20 15
+
+   * - Target
+     - Required
+     - Measured
+     - Run
+   * - Cells added, moved, resized and removed
+     - none
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Setup and hold, every mode, routed
+     - slack >= 0
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Spare groups, one in every 200 um square
+     - 1.5% of instances
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - Scan chains
+     - four, within one flop
+     - FIGURE-TBD
+     - FIGURE-TBD
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+The known limitations of release 1.0 below apply to release 1.1 as well, unless its closing run
+shows otherwise.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands on the final layout of Helmsman-TWTT: the RTL frozen at commit 13485ea, laid
 out flat in IHP SG13G2 at 137 MHz, and run through the whole sign-off command in R16 on commit
@@ -12,7 +119,7 @@ check's slew at the 18 output bond pads, which stands in ``signoff/pending`` as 
 command. Every other check of the command passes, and so do the project's own checks.
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 ``make handoff`` writes the views to ``build/handoff/`` from the final layout, and the hand-off
 notes in ``doc/handoff/README.rst`` describe each one and how it was written.
@@ -43,17 +150,18 @@ notes in ``doc/handoff/README.rst`` describe each one and how it was written.
      - ``runs/``, with R16 as the closing run
 
 Rebuilding
-----------
+~~~~~~~~~~
 
-``make signoff`` on a clean checkout rebuilds the layout from the RTL, writes the views, runs the
-whole sign-off command and then the project's checks. It took 137 minutes on 8 threads in R16.
-The sign-off command reads the committed pad list, keep-out, scan chain list, manifest and spare
-report and compares each with the one just built.
+``make signoff`` on a clean checkout of release 1.0 rebuilds the layout from the RTL, writes the
+views, runs the whole sign-off command and then the project's checks. It took 137 minutes on 8
+threads in R16. The sign-off command reads the committed pad list, keep-out, scan chain list,
+manifest and spare report and compares each with the one just built.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 The README's open items apply to this release. In short, the bond pads' slew item is open, six
 mutants survive the bench within its bars, and the floating fill is not in the parasitics that
 sign-off reads. With the fill extracted as grounded metal every mode still passes (R13), and the
 kit's extra DRC rules, which sign-off leaves out, found nothing on the final GDS (R14).
+A ``FRAME_ADJ`` write can also be refused without trace, which release 1.1 fixes.

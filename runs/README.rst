@@ -179,3 +179,13 @@ paths, the cause and the fix.
      - 0
      - 45,508 synthesized, 1.267 mm2 of cells, 58.0% routed
      - r16_final.rst
+   * - R17
+     - 63414ca
+     - ECO sign-off, whole, on R16's layout; record missing
+     - +0.543 (sign-off)
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - release 1.1's ECO, 0 cells added or moved, 54 nets rerouted
+     - r17_eco_first_signoff.rst

@@ -340,10 +340,13 @@ the filter compares *S* with one sample:
 ``filter_adj_req`` pulses in cycle *n* + 3. When ``filter_adj_taken`` is 1 in that cycle, the
 adjustment is outstanding. Otherwise the request is dropped and the next frame decides again.
 The core takes a filter request only while the front end has no adjustment pending and the
-register port writes no ``FRAME_ADJ`` in the same cycle. Because the request reaches the sample
-side early in slot 1, the front end adjusts the next frame, so the filter counts the next frame
-that starts in the core stream as the adjusted frame, also after a restart of the time base. The
-adjustment stops being outstanding with the step of *S*.
+register port raises no ``FRAME_ADJ`` strobe in the same cycle. Release 1.1 also cuts the request
+in the cycle in which the register port decodes a ``FRAME_ADJ`` write, which is the cycle before
+the strobe. The cut reaches the front end and ``filter_adj_taken`` alike, so a step is either
+applied and counted or neither. Because the request reaches the sample side early in slot 1, the
+front end adjusts the next frame, so the filter counts the next frame that starts in the core
+stream as the adjusted frame, also after a restart of the time base. The adjustment stops being
+outstanding with the step of *S*.
 
 At most one sample is moved every two frames, which is ``code_freq`` / 2 a frame (0.128 chip, or
 0.63 ppm at 20 ms frames and the nominal chip rate). Steering beyond that rate builds up in *S*
