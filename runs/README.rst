@@ -189,3 +189,13 @@ paths, the cause and the fix.
      - 0
      - release 1.1's ECO, 0 cells added or moved, 54 nets rerouted
      - r17_eco_first_signoff.rst
+   * - R18
+     - 5edb69d
+     - ECO sign-off, figure checks with ``--record``
+     - +0.543 (sign-off)
+     - 0
+     - +0.099 (fast)
+     - n/a
+     - n/a
+     - layout of R17
+     - r17_eco_first_signoff.rst

@@ -57,5 +57,9 @@ electrical check is open on the same bond-pad slew as release 1.0, which now has
 - mutants 28 of 30 and 16 of 20, with release 1.0's six survivors (12, 22, 91, 94, 107, 110,
   numbered 106 and 109 on release 1.0)
 
-The sign-off command took 47 minutes. The next run recorded the configuration's figures with the
-patched bench.
+The sign-off command took 47 minutes.
+
+R18 then ran the checks that give the main figures (bench, size, slack, power, constraints,
+routing and placement) on the same layout with the patched bench, with ``--record``, and wrote
+the 15 rows of ``helmsman_eco1`` in ``runs/signoff.csv``. Every figure equals R17's, and setup,
+hold and the areas equal release 1.0's rows. The bench passed 17 of 17 items.

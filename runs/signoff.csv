@@ -14,3 +14,18 @@ helmsman,setup_slack_ns,0.542862
 helmsman,synth_cells,45508
 helmsman,timed_endpoints,129009
 helmsman,wire_length_um,4.16844e+06
+helmsman_eco1,bench_correlated_pct,100
+helmsman_eco1,bench_track_latency_cycles,95
+helmsman_eco1,cell_area_um2,1.26656e+06
+helmsman_eco1,core_area_um2,3.18323e+06
+helmsman_eco1,die_area_um2,6.2997e+06
+helmsman_eco1,excepted_endpoints,43413
+helmsman_eco1,exceptions,20
+helmsman_eco1,hold_slack_ns,0.098772
+helmsman_eco1,max_delays_ns,61.897
+helmsman_eco1,period_ns,7.299
+helmsman_eco1,power_mw,39.0468
+helmsman_eco1,setup_slack_ns,0.542862
+helmsman_eco1,synth_cells,45558
+helmsman_eco1,timed_endpoints,129033
+helmsman_eco1,wire_length_um,4.17333e+06
