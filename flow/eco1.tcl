@@ -184,6 +184,18 @@ connect $enable D $net(data_bit)
 connect $enable CLK [pin_net $enable_next CLK]
 connect $enable RESET_B [pin_net $enable_next RESET_B]
 
+# Buffer each register's output for its far loads
+# The spare flops have the weakest drive and their loads lie up to 450 um away, which broke the 0.75 ns slew
+# limit, so each register drives its near loads and the spare buffer of its own group drives the rest.
+set flag_buffer [take_spare sg13g2_buf_4 {*}[centre $flag] frame_adj_dropped_far]
+set enable_buffer [take_spare sg13g2_buf_4 {*}[centre $enable] irq_enable_11_far]
+set net(flag_far) [new_net eco1_frame_adj_dropped_far]
+set net(enable_far) [new_net eco1_irq_enable_11_far]
+connect $flag_buffer A $net(flag)
+connect $flag_buffer X $net(flag_far)
+connect $enable_buffer A $net(enable)
+connect $enable_buffer X $net(enable_far)
+
 # Gate the filter's request once, at its source
 # Every load of the filter's request but its scan neighbour moves to the gated net, so the time control and the
 # filter's own record of the step see the same request.
@@ -243,10 +255,10 @@ foreach role {status_bit_n enable_bit_n bit_11 read_next_n} {
 }
 set net(read_next_new) [new_net eco1_read_next]
 connect $status_bit A $net(read_status)
-connect $status_bit B $net(flag)
+connect $status_bit B $net(flag_far)
 connect $status_bit Y $net(status_bit_n)
 connect $enable_bit A $net(read_irq_enable)
-connect $enable_bit B $net(enable)
+connect $enable_bit B $net(enable_far)
 connect $enable_bit Y $net(enable_bit_n)
 connect $either A $net(status_bit_n)
 connect $either B $net(enable_bit_n)
@@ -264,8 +276,8 @@ set irq_term [take_spare sg13g2_a21oi_1 {*}[centre $irq] irq_next_n]
 set irq_inverter [take_spare sg13g2_inv_4 {*}[centre $irq] irq_next]
 set net(irq_next_n) [new_net eco1_irq_next_n]
 set net(irq_next_new) [new_net eco1_irq_next]
-connect $irq_term A1 $net(flag)
-connect $irq_term A2 $net(enable)
+connect $irq_term A1 $net(flag_far)
+connect $irq_term A2 $net(enable_far)
 connect $irq_term B1 $net(irq_next)
 connect $irq_term Y $net(irq_next_n)
 connect $irq_inverter A $net(irq_next_n)
@@ -274,7 +286,8 @@ connect $irq D $net(irq_next_new)
 
 # Stitch each register into a scan chain of 2,582 flops, clocked from its scan neighbour's leaf net
 # The enable register goes between irq_enable[9] and irq_enable[10] in chain 3. The flag register goes before the
-# nearest chain 1 or chain 2 flop on an ungated clk_core leaf with room for one more sink.
+# nearest chain 1 or chain 2 flop on an ungated clk_core leaf with room for one more sink, which lies far enough
+# away to take the buffered output.
 proc chain_of {} {
     set chains {}
     set chain ""
@@ -287,9 +300,8 @@ proc chain_of {} {
     return $chains
 }
 set chains [chain_of]
-proc stitch {inst before} {
+proc stitch {inst before output} {
     set old [[$before findITerm SCD] getNet]
-    set output [[$inst findITerm Q] getNet]
     connect $inst SCD $old
     connect $inst SCE [pin_net $before SCE]
     connect $before SCD $output
@@ -301,7 +313,7 @@ foreach chain {1 2 3} {
 proc plain_name {inst} { string map {\\ ""} [$inst getName] }
 if {![dict exists $chains 3 member [plain_name $enable_next]]} { error "eco1: irq_enable\[10\] is not in chain 3" }
 if {[llength [[pin_net $enable_next CLK] getITerms]] > 8} { error "eco1: the IRQ_EN clock leaf of irq_enable\[10\] has no room for a ninth sink" }
-stitch $enable $enable_next
+stitch $enable $enable_next $net(enable)
 lassign [$flag getLocation] flag_x flag_y
 set best ""
 foreach chain {1 2} {
@@ -317,7 +329,7 @@ foreach chain {1 2} {
 if {$best eq ""} { error "eco1: no scan neighbour for the flag register" }
 lassign $best distance flag_next_in_chain flag_chain
 connect $flag CLK [pin_net $flag_next_in_chain CLK]
-stitch $flag $flag_next_in_chain
+stitch $flag $flag_next_in_chain $net(flag_far)
 puts [format "eco1: flag register in chain %d, %.0f um from its scan neighbour" $flag_chain $distance]
 
 # Route the touched nets again

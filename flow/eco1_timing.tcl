@@ -22,6 +22,7 @@ close $channel
 report_checks -corner slow -path_delay max -group_path_count 5 -format end -digits 3 >> $report
 report_checks -corner fast -path_delay min -group_path_count 5 -format end -digits 3 >> $report
 report_checks -corner slow -path_delay min -group_path_count 5 -format end -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 set eco_setup n/a
 set eco_hold n/a
 if {[llength [get_nets -quiet eco1_*]] > 0} {

@@ -59,6 +59,28 @@ electrical check is open on the same bond-pad slew as release 1.0, which now has
 
 The sign-off command took 47 minutes.
 
+Slew on the ECO's nets
+----------------------
+
+The electrical check's slew items failed as in release 1.0, and the ``tool:`` row covers every
+slew item of a mode and corner, so the verdict did not show that 9 of the 27 pins over the limit
+at the slow corner were the ECO's own. The pin list in the check's ``max_slew.rpt`` gave them:
+
+::
+
+    spare_32_11/Q                           0.750000    1.397658   -0.647658 (VIOLATED)
+    u_core.u_filter.u_tx_nco.carr_steer_local[10]$_DFF_PN0_/SCD    0.750000    1.398067   -0.648067 (VIOLATED)
+    spare_52_7/A1                           0.750000    1.402249   -0.652249 (VIOLATED)
+    spare_33_12/Q                           0.750000    0.868877   -0.118877 (VIOLATED)
+
+The two spare flops have the weakest drive, and the flag's loads lie up to 450 um away, its scan
+neighbour 291 um away. The fix takes the spare ``buf_4`` of each flop's own group (``spare_32_6``
+and ``spare_33_6``): the flop drives its near loads and the buffer the far ones. With 17 spare
+cells used and 50 nets touched, the flow's timer shows no slew miss on the ECO's pins, +1.257 ns
+setup and +0.194 ns hold through its nets, and 1,088 spare cells stay tied (1.59%). The project's
+own slew check, which stands in for the row, reads every pin and would have failed on the first
+layout as well.
+
 R18 then ran the checks that give the main figures (bench, size, slack, power, constraints,
 routing and placement) on the same layout with the patched bench, with ``--record``, and wrote
 the 15 rows of ``helmsman_eco1`` in ``runs/signoff.csv``. Every figure equals R17's, and setup,
