@@ -87,8 +87,12 @@ HANDOFF_ALL := $(HANDOFF)/README.rst $(HANDOFF)/helmsman_chip.gds $(HANDOFF)/hel
 $(HANDOFF)/manifest.txt: $(HANDOFF_ALL) scripts/handoff/manifest.py
 	scripts/handoff/manifest.py $(HANDOFF) $@ $(HANDOFF_DEF) $(HANDOFF_GDS)
 
+# Release 1.0's views, then release 1.1's from the ECO layout with their own manifest
 handoff: $(HANDOFF)/manifest.txt
 	@echo "handoff: views in $(HANDOFF)"
+ifeq ($(HANDOFF),build/handoff)
+	$(MAKE) --no-print-directory eco-handoff
+endif
 
 # Copy the small views and the results to the committed folder
 handoff-docs: $(HANDOFF)/manifest.txt ir-report spare-report
