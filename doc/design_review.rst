@@ -315,7 +315,7 @@ named here are those of release 1.1's testbench and of the checks on the ECO net
        gated net drives both the front end's request and ``filter_adj_taken``.
      - |steer|, a write decoded in each cycle from two before to two after the filter's request,
        and every adjustment of the time base compared with the steps that the filter recorded
-     - open
+     - shown
    * - ECO-2
      - Holding a cut filter request until the front end is free would apply a step decided a
        frame earlier. Together with the written adjustment in the same frame, it could take the
@@ -326,7 +326,7 @@ named here are those of release 1.1's testbench and of the checks on the ECO net
        frame. Its step is taken once the written adjustment has been applied.
      - |steer|, the written adjustment and the filter's step in one frame, with the frames'
        adjustments and the filter's steps compared
-     - open
+     - shown
    * - ECO-3
      - Both new flops in one scan chain give it 2,584 flops against 2,582, and the floorplan
        check allows chains to differ by one flop. Writing the new chain list over the committed
@@ -338,7 +338,7 @@ named here are those of release 1.1's testbench and of the checks on the ECO net
        group holds a hold buffer.
      - Scan shift simulation through every chain of the ECO netlist and the floorplan check on
        the ECO layout (``make eco-checks``), and release 1.0's rebuilt check in its own sign-off
-     - open
+     - shown
    * - ECO-4
      - Taking both flops from the nearest kind B group leaves its 200 um square without a spare
        flop, and with the enable bit clocked by ``clk_core``, which needs a mux, also without a
@@ -348,7 +348,7 @@ named here are those of release 1.1's testbench and of the checks on the ECO net
        gated clock, so it needs no mux. Every group keeps a flop, a mux and a gate. The spare
        check of the ECO layout counts only cells whose inputs are still tied.
      - Spare report on the ECO layout (share, coverage, ties)
-     - open
+     - shown
    * - ECO-5
      - A refused write and a clear of ``STATUS`` bit 11 in one cycle cannot be made at the
        ports, because the clear is a second SPI transfer some 290 core cycles after the write.
@@ -357,4 +357,4 @@ named here are those of release 1.1's testbench and of the checks on the ECO net
      - A unit test of the register block drives its inputs directly and builds the case. A
        mutant that only this test catches is listed with that reason.
      - Register block unit test (``make eco-unit``)
-     - open
+     - shown

@@ -11,12 +11,15 @@ floorplan and modes in the *Specification*.
 Design status
 -------------
 
-The chip is routed, filled and merged, and is not signed off. The closing run of the sign-off
-command (R16) passes every check but the electrical check's slew on the output bond pads, which
-stands in ``signoff/pending`` as a fault of the command, and the README lists what is open. The RTL
-is frozen, and the die size and keep-out are derived from its placed design. At the peak workload
-the chip draws 39.0 mW at the typical corner, and the static drop is 0.22% on ``VDD`` and 0.19% on
-``VSS`` (R16).
+The chip is routed, filled and merged, and is not signed off. Release 1.1, the one to integrate,
+is release 1.0's layout with a metal-only ECO that fixes a lost ``FRAME_ADJ`` write and flags a
+refused one. Pads, cells, their places and every layer outside Metal1 to Metal5 and their vias are
+release 1.0's, so the floorplan, keep-out, supplies and pad order below hold for both releases.
+The closing run of the sign-off command (R19) passes every check of both releases but the
+electrical check's slew on the output bond pads, which stands in ``signoff/pending`` as a fault of
+the command, and the README lists what is open. The RTL is frozen, and the die size and keep-out
+are derived from its placed design. At the peak workload the chip draws 39.0 mW at the typical
+corner, and the static drop is 0.22% on ``VDD`` and 0.19% on ``VSS`` (R16, R17).
 
 Supplies and pads
 -----------------
@@ -169,7 +172,9 @@ Program the chip in this order, with ``CTRL.enable`` at 0 until the last two ste
 must be aligned to the same PPS before its frame tags match those of its peers. From then on you
 read measurements from the ring (``RING_PTR``, then ``RING_DATA0`` to ``RING_DATA3`` for each
 entry), and you keep the frames aligned with ``FRAME_ADJ``, writing it again only after
-``STATUS.frame_adj_pending`` has cleared.
+``STATUS.frame_adj_pending`` has cleared. With release 1.1, read ``STATUS`` after each write: if
+bit 11 ``frame_adj_dropped`` is set, the write was refused, so clear the bit and write the
+adjustment again once ``frame_adj_pending`` is 0.
 
 Keep-out
 --------
@@ -186,10 +191,14 @@ layers found inside the square in the merged GDS.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout to ``build/handoff/``, with a manifest of
-their sizes and checksums. The *Hand-off Views* notes tell how each view is written, and
-``doc/handoff/`` keeps the small ones: the pad list, the keep-out, the scan chains, the manifest,
-and the IR drop and spare reports.
+``make handoff`` writes the views of release 1.0's final layout to ``build/handoff/``, with a
+manifest of their sizes and checksums, and ``make eco-handoff`` writes release 1.1's to
+``build/handoff_eco1/`` with a manifest of its own. The *Hand-off Views* notes tell how each view
+is written, and ``doc/handoff/`` keeps the small ones of release 1.0: the pad list, the keep-out,
+the scan chains, the manifest, and the IR drop and spare reports. ``doc/handoff/eco1/`` keeps
+release 1.1's chain list, manifest, IR drop and spare reports, and the list of the spare cells that
+the ECO uses. Release 1.1's views are written in the same way from the
+ECO layout.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,9 @@ Release 1.1
 Release 1.1 is release 1.0 with one functional fix, made as a metal-only ECO on release 1.0's
 routed layout. It stops a host write to ``FRAME_ADJ`` from being lost without trace when the clock
 filter asks for its own adjustment at about the same time, and it flags every write that is
-refused. The closing sign-off run of release 1.1 is FIGURE-TBD.
+refused. The closing sign-off run of release 1.1 is R19, on commit 10ff56e, which builds both
+releases from a clean checkout. Neither is signed off: each configuration ends in SIGNOFF OPEN
+on the bond pads' slew, a fault of the sign-off command that stands in ``signoff/pending``.
 
 Change
 ~~~~~~
@@ -44,7 +46,8 @@ is written in the shape of the gates that the ECO wires, so that the equivalence
 the ECO netlist with the patched RTL.
 
 The ECO starts from release 1.0's routed database. No cell is added, moved, resized or removed.
-Two spare flops and about 15 spare gates of the groups near the register block are rewired. The
+Two spare flops, two spare buffers and 13 spare gates of five groups near the register block are
+rewired, and 50 nets are routed again. The
 flag's flop is clocked by ``clk_core``, and the enable bit's flop by the ``IRQ_EN`` word's gated
 clock, so that it needs no mux. Both take the core reset. The two flops come from different
 groups, and every group keeps a flop, a mux and a gate, so every 200 um square still holds a
@@ -69,7 +72,7 @@ its hand-off views and runs its sign-off and checks against release 1.0's commit
 applies the patches, makes the ECO on release 1.0's routed database and runs the ECO's own
 sign-off and checks (``make eco-checks``), with the unit test of the register block
 (``make eco-unit``). The targets of release 1.0 named in the README read ``rtl/`` and are
-unchanged. The whole run takes FIGURE-TBD minutes on 8 threads.
+unchanged. The whole run took 241 minutes on 8 threads in R19.
 
 Results
 ~~~~~~~
@@ -84,20 +87,28 @@ Results
      - Run
    * - Cells added, moved, resized and removed
      - none
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 0, 0, 0, 0
+     - R19
    * - Setup and hold, every mode, routed
      - slack >= 0
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - +0.543 ns and +0.099 ns, as release 1.0
+     - R19
+   * - Paths through the ECO's cells, flow's timer
+     - slack >= 0
+     - setup +1.257 ns, hold +0.194 ns
+     - R19
    * - Spare groups, one in every 200 um square
      - 1.5% of instances
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 1.59%, 1,088 cells still tied, 80 groups
+     - R19
    * - Scan chains
      - four, within one flop
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - 2,583, 2,582, 2,583, 2,583 flops
+     - R19
+   * - Layers outside Metal1 to Metal5 and their vias
+     - as release 1.0
+     - 30 layers equal
+     - R19
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

@@ -199,3 +199,13 @@ paths, the cause and the fix.
      - n/a
      - layout of R17
      - r17_eco_first_signoff.rst
+   * - R19
+     - 10ff56e
+     - sign-off, whole, of releases 1.0 and 1.1
+     - +0.543 (sign-off)
+     - 0
+     - +0.099 (fast)
+     - 0
+     - 0
+     - release 1.0's cells; 0 added or moved, 52 nets rerouted by the ECO
+     - r19_release_1_1.rst
