@@ -38,7 +38,14 @@ ae94af2e208bee4b, GDS MD5 de178e09ad45dcd664ee477aa90d08d5), so the rebuilt chec
 3 files equal. The electrical check is open on the bond pads' slew alone, the configuration's own
 ``tool:`` row. Its slew reports list no pin of the ECO: at the slow corner in ``func`` the 27
 pins over the limit are the 18 output pads' board-side pins, whose slew the check does not judge,
-the bond pads' pins and their ports.
+the bond pads' pins and their ports. After R19 the row was tried again on signoff 1.6d, with a
+copy of the configuration that lists ``IO_BOND_*/pad`` under ``[[timing.macro_pin]]``, and the
+check stopped as before:
+
+::
+
+    ERROR electrical   0 of 1 items passed, 244 s
+            error run: [[timing.macro_pin]] IO_BOND_*/pad matches no macro or pad pin (INSTANCE/PIN)
 
 .. list-table::
    :header-rows: 1
