@@ -62,7 +62,7 @@
        check_reset_values_except_node();
        adc.clear_peers();
        start_traffic(32'h2);
-@@ -1776,6 +1791,7 @@
+@@ -1803,6 +1818,7 @@
  
      // Later bursts start at the hold
      wait_until_sample(slot_start_of(161, own_slot) + int_len + 2 * TX_DAC_LATENCY);
@@ -70,7 +70,7 @@
      write_ctrl(ctrl & ~32'h40);
      seen_positive = 0;
      foreach (dac.steered_starts[k]) begin
-@@ -1791,10 +1807,220 @@
+@@ -1828,10 +1844,220 @@
      write_ctrl(32'h0);
    endtask
  
@@ -291,7 +291,7 @@
      longint bursts_before;
      longint expected_start;
      int index;
-@@ -1845,7 +2071,30 @@
+@@ -1882,7 +2108,30 @@
      write_register(REG_FRAME_ADJ, 32'd20);
      expect_register(REG_STATUS, 32'h200, 32'h200, "STATUS.frame_adj_pending after the write");
      index = dac.burst_starts.size();

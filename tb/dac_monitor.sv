@@ -20,6 +20,11 @@ module dac_monitor
   bit steered = 0;
   bit enabled = 0;
 
+  // Table indices that a sample at the full code step adds to the carrier, and the carrier
+  // steering applied since the reference burst, both set by the test
+  int carr_steer_step = 0;
+  int carrier_offset = 0;
+
   // Burst records
   longint burst_starts[$];
   int burst_lengths[$];
@@ -37,6 +42,7 @@ module dac_monitor
   int steered_quadrature[$];
   int steered_index;
   int steered_step;
+  int steered_carrier[$];
 
   // Current burst
   int in_phase_samples[$];
@@ -99,6 +105,30 @@ module dac_monitor
     return -1;
   endfunction
 
+  // Observed pair on the carrier index or on its opposite
+  function bit on_carrier(int k, int index);
+    return (in_phase_samples[k] == cos_table10(index) && quadrature_samples[k] == sin_table10(index))
+        || (in_phase_samples[k] == -cos_table10(index) && quadrature_samples[k] == -sin_table10(index));
+  endfunction
+
+  // Carrier index of every sample of the burst. With carrier steering on, a sample advances by the
+  // nominal step or by the nominal step plus the steering step, and its pair shows which.
+  function bit resolve_carrier(int index, int step);
+    int candidate;
+    steered_carrier.delete();
+    steered_carrier.push_back(index & 255);
+    for (int k = 1; k < in_phase_samples.size(); k++) begin
+      candidate = (steered_carrier[k - 1] + step) & 255;
+      if (carr_steer_step != 0 && !on_carrier(k, candidate)) begin
+        candidate = (candidate + carr_steer_step) & 255;
+        if (!on_carrier(k, candidate))
+          return 0;
+      end
+      steered_carrier.push_back(candidate);
+    end
+    return 1;
+  endfunction
+
   // A steered burst starts its code at the filter's accumulated steering S (|S| < 3/4 chip) and
   // leaves out the samples whose position is still negative, so its first samples may be missing.
   // Find the start positions, in steps of 1/1024 chip, that give the observed chips. A step smaller
@@ -134,10 +164,10 @@ module dac_monitor
       state_match[1] = 1;
       for (int k = 0; k < in_phase_samples.size() && (state_match[0] || state_match[1]); k++) begin
         position = start + real'(k + offset) * frequency;
-        if (cos_table10(index + k * step) != 0)
-          sign = (in_phase_samples[k] * cos_table10(index + k * step) > 0) ? 1 : -1;
+        if (cos_table10(steered_carrier[k]) != 0)
+          sign = (in_phase_samples[k] * cos_table10(steered_carrier[k]) > 0) ? 1 : -1;
         else
-          sign = (quadrature_samples[k] * sin_table10(index + k * step) > 0) ? 1 : -1;
+          sign = (quadrature_samples[k] * sin_table10(steered_carrier[k]) > 0) ? 1 : -1;
         chip_value = own_chips[int'($floor(position)) % CODE_LENGTH];
         for (int state = 0; state < 2; state++) begin
           if (((sign < 0) ^ own_chips[0] ^ state) != chip_value)
@@ -181,10 +211,10 @@ module dac_monitor
       low.push_back(0.0);
       high.push_back(1.25 + 0.4 * real'(offset));
       for (int k = 0; k < in_phase_samples.size() && low.size() > 0; k++) begin
-        if (cos_table10(index + k * step) != 0)
-          sign = (in_phase_samples[k] * cos_table10(index + k * step) > 0) ? 1 : -1;
+        if (cos_table10(steered_carrier[k]) != 0)
+          sign = (in_phase_samples[k] * cos_table10(steered_carrier[k]) > 0) ? 1 : -1;
         else
-          sign = (quadrature_samples[k] * sin_table10(index + k * step) > 0) ? 1 : -1;
+          sign = (quadrature_samples[k] * sin_table10(steered_carrier[k]) > 0) ? 1 : -1;
         chip_value = (sign < 0) ^ own_chips[0] ^ state;
         next_low.delete();
         next_high.delete();
@@ -262,7 +292,7 @@ module dac_monitor
         reference_sample = current_start;
         reference_index = index ^ (first_chip ? 128 : 0);
       end
-      advance = (current_start - reference_sample) * longint'(step);
+      advance = (current_start - reference_sample) * longint'(step) + longint'(carrier_offset);
       expected_index = int'((longint'(reference_index) + advance) & 255);
       state = (((index - expected_index) & 255) == 128) ^ first_chip;
       if (((index - expected_index) & 255) != 0 && ((index - expected_index) & 255) != 128) begin
@@ -293,7 +323,14 @@ module dac_monitor
       steered_quadrature = quadrature_samples;
       steered_index = index;
       steered_step = step;
-      check_steered_code(index, step);
+      if (resolve_carrier(index, step)) begin
+        check_steered_code(index, step);
+      end else begin
+        $display("%t dac: steered burst %0d has a sample off the carrier, with or without its steering step", $realtime,
+                 bursts);
+        steered_errors++;
+        errors++;
+      end
     end
 
     // Loose check: correlate with the code, carrier phase free

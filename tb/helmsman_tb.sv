@@ -1684,7 +1684,7 @@ module helmsman_tb;
     state_match = '{1, 1};
     position = 0;
     foreach (dac.steered_in_phase[k]) begin
-      index = dac.steered_index + k * dac.steered_step;
+      index = dac.steered_carrier[k];
       if (cos_table10(index) != 0)
         sign = (dac.steered_in_phase[k] * cos_table10(index) > 0) ? 1 : -1;
       else
@@ -1701,17 +1701,22 @@ module helmsman_tb;
   // Code steering at the positive step limit. One report drives the filter, and R = 1 makes it take
   // the whole residual, so the offset plus drift passes the 128 chips that give the largest step of
   // 1/8 chip a sample at 1,024 samples a frame. The report of peer 0 completes in slot 0 and the
-  // update lands inside the own burst in slot 1, which starts at code position 0, so every chip of
-  // that burst shows where the full step was applied.
+  // update lands inside the own burst in slot 1, which starts at code position 0. Where in the burst
+  // it lands moves by a sample with the ADC clock's phase, and the chips alone cannot always tell
+  // neighbouring onsets apart, so a carrier steering ratio of 1/32 cycle a chip marks each sample
+  // that takes the step with one more carrier table index. The chips must then follow that step.
   task automatic test_steer();
     logic [31:0] reported;
     logic [31:0] data;
     real offset;
     real drift;
     real phase;
-    int fits;
+    int stepped[$];
     int onset;
     int count;
+    int below_boundary;
+    int starts_before;
+    int accumulated;
     bit seen_positive;
     watchdog_ns = 5.0e6;
 
@@ -1720,7 +1725,8 @@ module helmsman_tb;
     configure_tracking(2);
     write_register(REG_FILTER_Q, 32'h0001_0001);
     write_register(REG_FILTER_R, 32'h0);
-    write_register(REG_STEER_CTRL, 32'h0);
+    write_register(REG_STEER_CTRL, 32'h0000_0080);
+    dac.carr_steer_step = 1;
     dac.resume();
     start_time_base(32'h2);
     void'(add_peer(0, 10.40, 0.0, 9.0, 0.10));
@@ -1734,36 +1740,57 @@ module helmsman_tb;
     write_ctrl(ctrl | 32'h40);
     dac.steered = 1;
 
-    // Burst of frame 159 chip by chip: no step, then every onset and length of the step. The chips
-    // place the first step at sample 86 or 87. At the nominal rate sample 86 lies at 21.9945 chips,
-    // just below a half-chip boundary, and sample 85, 0.26 chip below one, is ruled out.
+    // Burst of frame 159: the samples that took the step, from the carrier. Carrier steering ends
+    // before the next computation of the filter, and the monitor counts what it added.
     wait_until_sample(slot_start_of(159, own_slot) + int_len + 2 * TX_DAC_LATENCY);
+    write_register(REG_STEER_CTRL, 32'h0);
     check(dac.steered_in_phase.size() == int_len, $sformatf("steered burst of %0d samples, expected %0d",
                                                             dac.steered_in_phase.size(), int_len));
-    check(!step_fits(0, 0, CODE_FREQ_NOMINAL), "burst of frame 159 shows no code step");
-    fits = 0;
-    for (int first = 0; first < dac.steered_in_phase.size(); first++) begin
-      for (int length = 1; length <= 6; length++) begin
-        if (step_fits(first, length, CODE_FREQ_NOMINAL)) begin
-          phase = real'(longint'(first) * longint'(CODE_FREQ_NOMINAL)) / TWO_POW_32;
-          $display("%t steer: step of %0d x 1/8 chip from sample %0d at code position %0.4f fits", $realtime, length,
-                   first, phase);
-          if (fits == 0 || first < onset) begin
-            onset = first;
-            count = length;
-          end
-          fits++;
-        end
-      end
+    check(dac.steered_carrier.size() == dac.steered_in_phase.size(), "burst of frame 159 is off its carrier");
+    stepped.delete();
+    for (int k = 0; k + 1 < dac.steered_carrier.size(); k++) begin
+      if (((dac.steered_carrier[k + 1] - dac.steered_carrier[k]) & 255) != dac.steered_step)
+        stepped.push_back(k);
     end
-    check(fits > 0, "no step of 1/8 chip a sample gives the chips of the burst of frame 159");
-    if (fits > 0) begin
+    dac.carrier_offset += stepped.size() * dac.carr_steer_step;
+    dac.carr_steer_step = 0;
+    starts_before = dac.steered_starts.size();
+    check(stepped.size() > 0, "the carrier of the burst of frame 159 shows no steered sample");
+    if (stepped.size() > 0) begin
+      onset = stepped[0];
+      count = stepped.size();
       phase = real'(longint'(onset) * longint'(CODE_FREQ_NOMINAL)) / TWO_POW_32;
-      phase = 0.5 * $ceil(phase / 0.5) - phase;
-      check(phase > 0.0 && phase <= 0.125, $sformatf("first step from sample %0d, %0.4f chip below a half-chip boundary",
-                                                      onset, phase));
+      $display("%t steer: the carrier shows a step of %0d x 1/8 chip from sample %0d at code position %0.4f", $realtime,
+               count, onset, phase);
+      check(stepped[count - 1] == onset + count - 1, $sformatf("steered samples %p are not consecutive", stepped));
       check(count >= 3, $sformatf("step of %0d x 1/8 chip, short of the hold at +3/8", count));
     end
+
+    // Chips: no step, then every onset and length that fits, and the carrier's step among them
+    check(!step_fits(0, 0, CODE_FREQ_NOMINAL), "burst of frame 159 shows no code step");
+    for (int first = 0; first < dac.steered_in_phase.size(); first++) begin
+      for (int length = 1; length <= 6; length++) begin
+        if (step_fits(first, length, CODE_FREQ_NOMINAL))
+          $display("%t steer: chips fit a step of %0d x 1/8 chip from sample %0d", $realtime, length, first);
+      end
+    end
+    if (stepped.size() > 0)
+      check(step_fits(onset, count, CODE_FREQ_NOMINAL), $sformatf("chips do not follow the step of %0d x 1/8 chip from sample %0d",
+                                                                  count, onset));
+
+    // A full step of the run leaves a position less than 1/8 chip below a half-chip boundary
+    below_boundary = -1;
+    foreach (stepped[j]) begin
+      phase = real'(longint'(stepped[j]) * longint'(CODE_FREQ_NOMINAL)) / TWO_POW_32 + 0.125 * real'(j);
+      phase = 0.5 * $ceil(phase / 0.5) - phase;
+      if (phase > 0.0 && phase <= 0.125 && below_boundary < 0) begin
+        below_boundary = stepped[j];
+        $display("%t steer: full step at sample %0d from %0.4f chip below a half-chip boundary", $realtime, stepped[j],
+                 phase);
+      end
+    end
+    check(below_boundary >= 0, $sformatf("no step of the run from less than 1/8 chip below a half-chip boundary, steps %p",
+                                         stepped));
 
     read_register(REG_OFFSET, data);
     offset = signed_16_16(data);
@@ -1785,6 +1812,16 @@ module helmsman_tb;
     $display("%t steer: %0d steered bursts, code starts %p, leading samples left out %p", $realtime,
              dac.steered_bursts, dac.steered_starts, dac.steered_missing);
     check(seen_positive, "transmit code start did not reach the hold at +3/8 chip");
+
+    // The next burst starts at S. The transmit takes each sample's word one cycle after S does, so
+    // its steered samples are S's moved by one cycle, and can number one more or one fewer.
+    check(dac.steered_starts.size() > starts_before, "no code start measured after the burst of frame 159");
+    if (dac.steered_starts.size() > starts_before && stepped.size() > 0) begin
+      accumulated = int'($floor(dac.steered_starts[starts_before] * 8.0 + 0.5));
+      check(count >= accumulated - 1 && count <= accumulated + 1,
+            $sformatf("step of %0d samples in the burst, %0d in S (next burst starts at %0.4f chip)", count, accumulated,
+                      dac.steered_starts[starts_before]));
+    end
     check(dac.steered_bursts > 0 && dac.steered_errors == 0,
           $sformatf("%0d steered bursts, %0d without a valid code sequence", dac.steered_bursts, dac.steered_errors));
     dac.pause();
