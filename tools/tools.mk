@@ -22,6 +22,9 @@ EQ_FILES = tools/eqcheck.sh tools/eqcheck_pads.pl
 # Long bench runs outside the sign-off bench: Verilator, as in the sign-off bench, through tools/bench_sim.sh
 BENCH_LONG_RUN = BENCH_SIMULATOR=verilator tools/bench_sim.sh
 
+# Seeded bench regression: poppy, through tools/bench_sim.sh
+REGRESSION_RUN = BENCH_SIMULATOR=poppy tools/bench_sim.sh
+
 # Timed BIST run on the routed netlist: poppy with SDF, through tools/bist_timed.sh
 BIST_RUN = tools/bist_timed.sh
 
