@@ -239,9 +239,10 @@ BENCH_LONG_TESTS := +test=pullin
 bench-long:
 	BENCH_OUT=$(BENCH_LONG_OUT) JOBS=1 $(BENCH_LONG_RUN) $(BENCH_LONG_TESTS)
 
-# Continuous integration: bench, flow through placement, equivalence, constraints and floorplan
+# Continuous integration: bench, flow through placement, equivalence, constraints and floorplan, and a short
+# seeded regression of both releases
 ci: bench check-model place timing equivalence equivalence-synth test-equivalence-synth early check-floorplan test-check-floorplan \
-    eco-bench eco-unit test-eco-unit
+    eco-bench eco-unit test-eco-unit regression-short test-regression
 
 # The reference model checked against itself
 check-model:
@@ -276,9 +277,10 @@ signoff: $(FINAL_DB) layout
 	$(SIGNOFF) run signoff/helmsman.toml --out build/signoff/helmsman -j 8 $(SIGNOFF_ARGS) | tee build/signoff_run.log
 	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/signoff_run.log
 	$(MAKE) checks test-checks equivalence-synth test-equivalence-synth ir-report test-handoff bist-timed test-bist-timed \
-	    fill-rc-report
+	    fill-rc-report regression test-regression
 	$(MAKE) eco-signoff
 
 # Release 1.1, after the rules of release 1.0 that it names
 include scripts/eco1.mk
 include scripts/eco1_tests.mk
+include scripts/regression.mk
