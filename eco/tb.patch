@@ -70,7 +70,7 @@
      write_ctrl(ctrl & ~32'h40);
      seen_positive = 0;
      foreach (dac.steered_starts[k]) begin
-@@ -1828,10 +1844,220 @@
+@@ -1828,10 +1844,242 @@
      write_ctrl(32'h0);
    endtask
  
@@ -140,13 +140,15 @@
 +  // frame. The filter, not taken, asks again in the next frame, where the host's adjustment is still pending, and
 +  // its step is taken in the frame after that; a held request would keep frame_adj_pending high into slot 0 of that
 +  // frame. One and two cycles after the request the filter's step is pending when the host's strobe comes, so the
-+  // write is refused, STATUS bit 11 is set, and FRAME_ADJ reads the refused value, not the applied one.
++  // write is refused, STATUS bit 11 is set, and FRAME_ADJ reads the refused value, not the applied one. The frame
++  // two after each host win carries no write, so that the filter's step lands in the third frame after the win
++  // without a write beside it.
 +  // Every frame's time base adjustment, from the DAC bursts, is then compared with the steps that the filter
 +  // recorded, so that a step taken by one side alone fails. A recorded step takes the code offset S off its hold and
 +  // the steering refills it in the next frame, which the filter counts as applied steering in its prediction: OFFSET
 +  // moves by DRIFT alone over a frame that follows no step, and by DRIFT less the refill (1/8 chip or more) over one
 +  // that follows a step.
-+  localparam int TIE_FRAMES_MAX = 20;
++  localparam int TIE_FRAMES_MAX = 24;
 +
 +  task automatic test_frame_adjust_ties();
 +    int write_offsets[5] = '{-2, -1, 0, 1, 2};
@@ -172,6 +174,8 @@
 +    int last_tie;
 +    int count;
 +    int adjust;
++    int host_wins[$];
++    int landed;
 +    bit stepped;
 +
 +    $display("%t steer: FRAME_ADJ writes against the filter's requests", $realtime);
@@ -218,7 +222,7 @@
 +        irq_rise = -1.0;
 +        request = filter_request_edge(slot1[k], margin);
 +        period = core_edge_period();
-+        if (tie < 5 && margin >= 0.1) begin
++        if (tie < 5 && margin >= 0.1 && !(host_wins.size() > 0 && k == host_wins[host_wins.size() - 1] + 2)) begin
 +          decode = request + real'(write_offsets[tie]) * period;
 +          call = decode - (real'(WRITE_DECODE_EDGE) - 0.5) * period - host.select_lead - 79.0 * host.half_period;
 +          check(!host.busy && call > $realtime, "the SPI port is busy when a timed write must start");
@@ -226,8 +230,10 @@
 +            #(call - $realtime);
 +          write_register(REG_FRAME_ADJ, write_values[tie]);
 +          written[k] = tie;
-+          if (write_offsets[tie] <= 0)
++          if (write_offsets[tie] <= 0) begin
 +            expected[k + 1] = int'($signed(write_values[tie][7:0]));
++            host_wins.push_back(k);
++          end
 +          expected_rise = write_offsets[tie] > 0 ? request + 2.0 * period : decode + 3.0 * period;
 +          $display("%t steer: FRAME_ADJ = %0d decoded %0d cycles after the filter's request", $realtime,
 +                   write_values[tie], write_offsets[tie]);
@@ -278,6 +284,22 @@
 +            $sformatf("frame %0d of the sequence: the time base adjusted by %0d samples and the filter %s a step", k,
 +                      adjust, stepped ? "recorded" : "did not record"));
 +    end
++
++    // The filter's step after each host win: its request meets the written adjustment in the next frame and is
++    // taken in the one after, so the step lands three frames after the win
++    check(host_wins.size() == 3, $sformatf("%0d host wins, expected 3", host_wins.size()));
++    foreach (host_wins[j]) begin
++      landed = -1;
++      for (int k = host_wins[j] + 1; k + 1 < frames && landed < 0; k++) begin
++        if (burst[k + 1] - burst[k] - frame_len() == -1)
++          landed = k;
++      end
++      $display("%t steer: the filter's step after the host's win in frame %0d landed in frame %0d", $realtime,
++               host_wins[j], landed);
++      check(written[host_wins[j] + 2] < 0, $sformatf("frame %0d, two after a host win, carries a write", host_wins[j] + 2));
++      check(landed == host_wins[j] + 3, $sformatf("the filter's step after the host's win in frame %0d landed in frame %0d, expected %0d",
++                                                  host_wins[j], landed, host_wins[j] + 3));
++    end
 +    read_register(REG_DRIFT, data);
 +    check(data == drift_word, $sformatf("DRIFT %h after the writes, %h before", data, drift_word));
 +    write_register(REG_IRQ_EN, 32'h0);
@@ -291,7 +313,7 @@
      longint bursts_before;
      longint expected_start;
      int index;
-@@ -1882,7 +2108,30 @@
+@@ -1882,7 +2130,30 @@
      write_register(REG_FRAME_ADJ, 32'd20);
      expect_register(REG_STATUS, 32'h200, 32'h200, "STATUS.frame_adj_pending after the write");
      index = dac.burst_starts.size();
