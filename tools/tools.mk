@@ -25,6 +25,9 @@ BENCH_LONG_RUN = BENCH_SIMULATOR=verilator tools/bench_sim.sh
 # Seeded bench regression: poppy, through tools/bench_sim.sh
 REGRESSION_RUN = BENCH_SIMULATOR=poppy tools/bench_sim.sh
 
+# Long bench run of the own time window: poppy, through tools/bench_sim.sh
+BENCH_WINDOW_RUN = BENCH_SIMULATOR=poppy tools/bench_sim.sh
+
 # Timed BIST run on the routed netlist: poppy with SDF, through tools/bist_timed.sh
 BIST_RUN = tools/bist_timed.sh
 
