@@ -277,7 +277,7 @@ signoff: $(FINAL_DB) layout
 	$(SIGNOFF) run signoff/helmsman.toml --out build/signoff/helmsman -j 8 $(SIGNOFF_ARGS) | tee build/signoff_run.log
 	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/signoff_run.log
 	$(MAKE) checks test-checks equivalence-synth test-equivalence-synth ir-report test-handoff bist-timed test-bist-timed \
-	    fill-rc-report regression test-regression
+	    fill-rc-report regression test-regression bench-window test-bench-window
 	$(MAKE) eco-signoff
 
 # Release 1.1, after the rules of release 1.0 that it names

@@ -38,3 +38,33 @@ test-regression:
 	    tail -1 $(REGRESSION)/test-$$pending.log; \
 	done
 	@echo "make: the regression table failed each bad case, as it should"
+
+# Long run outside the sign-off bench: a two-way update in the last slot of a frame that the filter shortens
+BENCH_WINDOW := build/bench_window
+WINDOW_EARLY := $(BENCH_WINDOW)/early
+WINDOW_LINE := ^(  assign adjust_end = )smp_valid && smp_last_int && 
+WINDOW_EARLY_LINE := \1!(smp_valid \&\& smp_last_int) \&\& 
+WINDOW_FAILURE := check failed: steering of 0.0000 chip applied in frame 240
+
+.PHONY: bench-window test-bench-window
+bench-window: $(ECO1_SRC)/applied
+	env DESIGN_JSON=design.json BENCH_OUT=$(BENCH_WINDOW)/1.0 $(BENCH_WINDOW_RUN) "+test=window +seed=1"
+	env DESIGN_JSON=design_eco1.json BENCH_OUT=$(BENCH_WINDOW)/1.1 $(BENCH_WINDOW_RUN) "+test=window +seed=1"
+
+# The same run on a copy of the RTL that takes the whole sample out of S at the start of the last slot
+test-bench-window:
+	@rm -rf $(WINDOW_EARLY) && mkdir -p $(WINDOW_EARLY)
+	cp -r rtl $(WINDOW_EARLY)/
+	sed -i -E 's/$(WINDOW_LINE)/$(WINDOW_EARLY_LINE)/' $(WINDOW_EARLY)/rtl/steer_offset.sv
+	@! cmp -s rtl/steer_offset.sv $(WINDOW_EARLY)/rtl/steer_offset.sv || \
+	    { echo "make: no adjust_end line to change in rtl/steer_offset.sv"; exit 1; }
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	    design["files"] = [sys.argv[1] + "/" + name if name.startswith("rtl/") else name for name in design["files"]]; \
+	    json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=1)' $(WINDOW_EARLY)
+	@if env DESIGN_JSON=$(WINDOW_EARLY)/design.json BENCH_OUT=$(WINDOW_EARLY)/run $(BENCH_WINDOW_RUN) "+test=window +seed=1" \
+	        > $(WINDOW_EARLY)/run.log 2>&1; then \
+	    echo "make: the window run passed a design that takes the whole sample out of S too early"; exit 1; fi
+	@grep -q "$(WINDOW_FAILURE)" $(WINDOW_EARLY)/run/*.log || \
+	    { echo "make: the window run failed on the early step for another reason"; cat $(WINDOW_EARLY)/run.log; exit 1; }
+	@grep -h "check failed" $(WINDOW_EARLY)/run/*.log
+	@echo "make: the window run refused the design that takes the whole sample out of S too early, as it should"

@@ -2105,6 +2105,78 @@ module helmsman_tb;
     write_ctrl(32'h0);
   endtask
 
+  // A two-way update that lands in the last slot of a frame that the filter shortens. S stays on its
+  // hold until the whole sample leaves it after that slot's last integrated sample, so the update's
+  // word is held and S refills from the next frame's prediction, over which OFFSET moves by DRIFT
+  // less the refill. Peer 0's report of frame 79 starts the steering in frame 159, the filter then
+  // shortens every odd frame, and peer 2's report of frame 159 completes in slot 2 of frame 239, the
+  // first odd frame that a second report can reach. The run is long, so it stays out of the sign-off
+  // bench.
+  task automatic test_window();
+    logic [31:0] reported;
+    logic [31:0] data;
+    logic [31:0] drift_before;
+    real offset[2];
+    real drift;
+    real refill;
+    int count;
+    longint burst_before;
+    longint burst_after;
+    watchdog_ns = 7.0e6;
+
+    chip_reset(250.0);
+    configure(4, 256, 190, 1, 1, 1, 64'h5, 32'h0100_0000);
+    configure_tracking(2);
+    write_register(REG_FILTER_Q, 32'h0001_0001);
+    write_register(REG_FILTER_R, 32'h0);
+    write_register(REG_STEER_CTRL, 32'h0);
+    dac.resume();
+    start_time_base(32'h2);
+    void'(add_peer(0, 10.40, 0.0, 9.0, 0.10));
+    void'(add_peer(2, 11.60, 0.0, 9.0, 0.45));
+
+    // Reports of frames 79 and 159 that measure this node 150 chips late
+    wait_until_sample(slot_start_of(79, 0));
+    reported = 32'(longint'($floor((expected_code_range(0, 79) + 300.0) * TWO_POW_16)));
+    peers[0].messages.push_back('{start_frame: 80, bits: message_frame(report_data(1, 79, reported))});
+    wait_until_sample(slot_start_of(159, 0));
+    write_ctrl(ctrl | 32'h40);
+    dac.steered = 1;
+    wait_until_sample(slot_start_of(159, 3));
+    reported = 32'(longint'($floor((expected_code_range(2, 159) + 300.0) * TWO_POW_16)));
+    peers[2].messages.push_back('{start_frame: 160, bits: message_frame(report_data(1, 159, reported))});
+
+    // Filter state before the second update, then the burst of frame 239
+    wait_until_sample(slot_start_of(238, 2));
+    read_register(REG_DRIFT, drift_before);
+    count = dac.bursts;
+    wait_until_sample(slot_start_of(239, own_slot) + int_len + 2 * TX_DAC_LATENCY);
+    check(dac.bursts > count, "no burst in frame 239");
+    burst_before = dac.burst_starts[dac.burst_starts.size() - 1];
+
+    // OFFSET after the predictions of frames 240 and 241, and the burst of frame 240
+    wait_until_sample(slot_start_of(240, own_slot) + int_len + 2 * TX_DAC_LATENCY);
+    burst_after = dac.burst_starts[dac.burst_starts.size() - 1];
+    read_register(REG_OFFSET, data);
+    offset[0] = signed_16_16(data);
+    read_register(REG_DRIFT, data);
+    drift = real'($signed(data)) / 16777216.0;
+    wait_until_sample(slot_start_of(241, own_slot) + int_len + 2 * TX_DAC_LATENCY);
+    read_register(REG_OFFSET, data);
+    offset[1] = signed_16_16(data);
+    refill = offset[0] + drift - offset[1];
+    $display("%t window: frame 239 lasted %0d samples, DRIFT %h before its update and %h after, steering of %0.4f chip applied in frame 240",
+             $realtime, burst_after - burst_before, drift_before, data, refill);
+    check(burst_after - burst_before == frame_len() - 1, $sformatf("frame 239 lasted %0d samples, expected a shortened frame of %0d",
+                                                                   burst_after - burst_before, frame_len() - 1));
+    read_register(REG_DRIFT, data);
+    check(data != drift_before, "DRIFT did not change, so peer 2's report of frame 159 reached no update");
+    check(refill >= 0.125, $sformatf("steering of %0.4f chip applied in frame 240, expected the refill of S after the update held in frame 239",
+                                     refill));
+    dac.pause();
+    write_ctrl(32'h0);
+  endtask
+
   // Frequency pull-in at the operating frame of 20 ms, where a Costas loop can lock falsely at
   // multiples of 25 Hz. Peers start above the first and the second false lock, on both sides.
   localparam int PULLIN_FRAMES = 30;
@@ -2172,6 +2244,7 @@ module helmsman_tb;
       "search": test_search();
       "unheld": test_unheld();
       "pullin": test_pullin();
+      "window": test_window();
       default: begin
         $display("bench: unknown test %s", test_name);
         errors++;
