@@ -29,13 +29,13 @@ regression-short-1.1: $(ECO1_SRC)/applied
 # Failure cases of the table: an unlisted failure, a listed run that passed, and a line that does not parse
 test-regression:
 	@mkdir -p $(REGRESSION)
-	python3 scripts/regression_table.py --out $(REGRESSION_CASES)/runs --pending $(REGRESSION_CASES)/listed \
+	python3 scripts/regression_table.py --out $(REGRESSION_CASES)/runs --listed $(REGRESSION_CASES)/listed \
 	    --release 1.0 --seeds 1 2 --tests alpha beta
-	@for pending in unlisted stale malformed; do \
-	    if python3 scripts/regression_table.py --out $(REGRESSION_CASES)/runs --pending $(REGRESSION_CASES)/$$pending \
-	            --release 1.0 --seeds 1 2 --tests alpha beta > $(REGRESSION)/test-$$pending.log 2>&1; then \
-	        cat $(REGRESSION)/test-$$pending.log; echo "make: the regression table passed the $$pending case"; exit 1; fi; \
-	    tail -1 $(REGRESSION)/test-$$pending.log; \
+	@for listed in unlisted stale malformed; do \
+	    if python3 scripts/regression_table.py --out $(REGRESSION_CASES)/runs --listed $(REGRESSION_CASES)/$$listed \
+	            --release 1.0 --seeds 1 2 --tests alpha beta > $(REGRESSION)/test-$$listed.log 2>&1; then \
+	        cat $(REGRESSION)/test-$$listed.log; echo "make: the regression table passed the $$listed case"; exit 1; fi; \
+	    tail -1 $(REGRESSION)/test-$$listed.log; \
 	done
 	@echo "make: the regression table failed each bad case, as it should"
 

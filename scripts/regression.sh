@@ -9,11 +9,11 @@ out=${REGRESSION_OUT:-build/regression/$release}
 first=${SEED_FIRST:-1}
 last=${SEED_LAST:-20}
 jobs=${REGRESSION_JOBS:-8}
-pending=${BENCH_PENDING:-tb/pending}
+listed=${BENCH_LISTED:-tb/failing_runs}
 run=${REGRESSION_RUN:-}
 test -n "$run" || { echo "regression: REGRESSION_RUN names no bench command"; exit 1; }
 test -f "$design" || { echo "regression: no design description $design"; exit 1; }
-test -f "$pending" || { echo "regression: no list of pending runs $pending"; exit 1; }
+test -f "$listed" || { echo "regression: no list of failing runs $listed"; exit 1; }
 
 # Take the test names from the design description's runs
 mapfile -t tests < <(python3 -c '
@@ -41,5 +41,5 @@ env DESIGN_JSON="$design" BENCH_OUT="$out" JOBS="$jobs" $run "${runs[@]}" 2>&1 |
 echo "regression: runs ended after $(( $(date +%s) - start )) s, bench command log in $out.log"
 
 # Judge every run and print the table
-python3 scripts/regression_table.py --out "$out" --pending "$pending" --release "$release" \
+python3 scripts/regression_table.py --out "$out" --listed "$listed" --release "$release" \
   --seeds "$first" "$last" --tests "${tests[@]}"

@@ -7,7 +7,7 @@ import re
 import sys
 
 
-def read_pending(path, release):
+def read_listed(path, release):
     listed = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -40,13 +40,13 @@ def judge(out, name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
-    parser.add_argument("--pending", required=True)
+    parser.add_argument("--listed", required=True)
     parser.add_argument("--release", required=True)
     parser.add_argument("--seeds", nargs=2, type=int, required=True)
     parser.add_argument("--tests", nargs="+", required=True)
     args = parser.parse_args()
 
-    listed = read_pending(args.pending, args.release)
+    listed = read_listed(args.listed, args.release)
     seeds = list(range(args.seeds[0], args.seeds[1] + 1))
 
     # Judge each run: '.' passed, 'L' failed as listed, 'F' failed unlisted, 'P' listed but passed
@@ -82,7 +82,7 @@ def main():
     for test, seed, reason, cause in failures:
         print(f"regression: {test} seed {seed} failed: {reason}" + (f" (listed: {cause})" if cause else ""))
     for test, seed in stale:
-        print(f"regression: {test} seed {seed} passed but is listed in {args.pending}")
+        print(f"regression: {test} seed {seed} passed but is listed in {args.listed}")
 
     if unlisted or stale:
         print(f"regression: FAIL, {len(unlisted)} unlisted failures, {len(stale)} listed runs that passed")
