@@ -382,10 +382,13 @@ no adjustment pending before it.
      - The written adjustment is pending and the filter's request is not taken.
      - The written adjustment is pending and the filter's request is not taken.
 
-A filter request that is not taken is not held. The filter decides again at its next frame, where
-its request is refused while the written adjustment is still pending, so its step is taken two
-frames after the cut and applied in the frame after that. In release 1.1 a read of ``STATUS`` that follows a
-``FRAME_ADJ`` write already shows whether the write was refused. If ``frame_adj_dropped`` is set,
+A filter request that is cut or not taken is not held. When that happens in frame *F*, the written
+adjustment is applied to frame *F* + 1, the filter's request in frame *F* + 1 is refused because
+that adjustment is still pending, and its request in frame *F* + 2 is taken, so its step adjusts
+frame *F* + 3. The filter's state is not disturbed by the delay.
+
+In release 1.1 a read of ``STATUS`` that follows a ``FRAME_ADJ`` write already shows whether the
+write was refused. If ``frame_adj_dropped`` is set,
 clear it and write the adjustment again once ``frame_adj_pending`` is 0. Release 1.0 gives no
 means to tell that a write was refused, and ``FRAME_ADJ`` then reads back the value that was
 dropped.

@@ -352,6 +352,18 @@ At most one sample is moved every two frames, which is ``code_freq`` / 2 a frame
 0.63 ppm at 20 ms frames and the nominal chip rate). Steering beyond that rate builds up in *S*
 until the hold stops it.
 
+A request that is refused, because a host adjustment is pending or because release 1.1 cuts it
+for a ``FRAME_ADJ`` write, is not held, and *S* keeps the whole sample. Let the cut fall in frame
+*F*. The written adjustment is applied to frame *F* + 1, the decision in frame *F* + 1 meets it
+still pending and is refused too, and the decision in frame *F* + 2 is taken, so the filter's
+step adjusts frame *F* + 3 instead of *F* + 1. The loop stays correct over this delay. The
+filter learns of each refusal from ``filter_adj_taken`` in the request's own cycle, so *S* and
+the own time do not move. The hold withholds the steering that would take *S* past 3/8 chip
+while the sample waits, and because *A* counts only the steering that was applied, the estimate
+is not disturbed. The delay postpones the transfer by two frames, which halves the rate at which
+whole samples leave *S* over those four frames. The written adjustment itself moves the time base,
+which the next two-way difference measures as offset, as for any ``FRAME_ADJ`` write.
+
 A shortened slot keeps its guard of 64 samples only if ``int_len`` is at most ``slot_len`` - 65,
 so keep it there while the filter runs. A restart of the time base or a sample-path reset while an
 adjustment is outstanding can make the filter and the front end count different frames. The own
@@ -420,6 +432,16 @@ of sample *n* is the one in the output register in the cycle after that sample's
 Because each burst starts at *S*, the code steering of every sample moves the transmit timing
 from burst to burst, whole samples through the frame length and the rest through the code
 position.
+
+*S* takes a sample's word in the cycle of its ``smp_valid``, one cycle before the transmit sums
+do. When the output register changes in the cycle right after a sample's ``smp_valid``, that
+sample carries the new word in the transmit code and the old one in *S*. Inside a burst the
+transmit code position can therefore differ from *S* plus the nominal advance by one sample's
+word for each change of the output register, and the next burst starts at *S* again. At the step
+limit a run of steered samples in a burst is one sample longer or shorter than the run that *S*
+counts. This is within the transport delay that the filter's loop model allows. Where in a burst
+an update lands moves by a sample with the phase of ``clk_sample`` to ``clk_core``, since the
+computation's length is given only as a bound.
 
 Samples
 ~~~~~~~
