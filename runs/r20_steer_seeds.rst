@@ -97,8 +97,12 @@ its I/Q pair and counts the carrier steering it saw. The run then:
 - and requires the run's length to lie within one sample of the steps in *S*, read from the next
   burst's code start.
 
-The carrier steering ends before the filter's next computation. Release 1.0's and 1.1's RTL and
-layouts did not change, and ``eco/tb.patch`` was brought to the new line numbers.
+The review's SR-4 is covered by a full step from just below a half-chip boundary. That case
+occurs in every seed of the regression, though not always at the run's first step (in seed 2 it
+is the fourth), and the check now finds it in the run that the carrier shows instead of at the
+earliest chip fit. The carrier steering ends before the filter's next computation. Release 1.0's
+and 1.1's RTL and layouts did not change, and ``eco/tb.patch`` was brought to the new line
+numbers.
 
 Each new check was seen to fail on a scratch copy of the RTL (seeds 1 and 2):
 
