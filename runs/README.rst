@@ -209,3 +209,23 @@ paths, the cause and the fix.
      - 0
      - release 1.0's cells; 0 added or moved, 52 nets rerouted by the ECO
      - r19_release_1_1.rst
+   * - R20
+     - a4554c2
+     - bench, seeded steer runs and their signal trace
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no design change; the bench's step check was at fault
+     - r20_steer_seeds.rst
+   * - R21
+     - c26c817
+     - sign-off function checks of both releases on R19's layouts, seeded regression, window run
+     - +0.543 (R19)
+     - 0
+     - +0.099 (R19)
+     - n/a
+     - n/a
+     - layouts of R19
+     - r21_regression.rst
