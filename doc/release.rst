@@ -1,6 +1,27 @@
 Releases
 ========
 
+Bench update after release 1.1
+------------------------------
+
+Release 1.1 stays the current release. No RTL, constraint, layout or GDS changed, and only the
+bench and its runs did:
+
+- The steer run failed for about one seed in seven on both releases. For some phases of the ADC
+  clock the filter's update lands one sample earlier in the own burst, and the run's rule for
+  where the first code step lies did not allow for that. The design does what the specification
+  says (R20). The run now reads the steered samples from the carrier, which it steers at 1/32
+  cycle a chip, and holds the chips to exactly that step.
+- In release 1.1's tie sequence the frame two after each host win carries no write, and the bench
+  checks that the filter's step then adjusts the third frame after the win. The specification now
+  works this delay through the filter's loop.
+- A long window run catches the mutant that takes the whole sample out of *S* at the start of the
+  adjusted frame's last slot. It takes 6.2 ms of simulated time, so it runs outside the sign-off
+  bench (``make bench-window``).
+- ``make regression`` runs every bench test over seeds 1 to 20 for both releases.
+
+The closing run of this update is R21.
+
 Release 1.1
 -----------
 
@@ -25,8 +46,9 @@ Release 1.1 changes the following:
 
 - A write wins over a filter request made in its decode cycle. The filter's request is gated with
   the decode once, before it branches, so the front end and the filter always agree on whether the
-  filter's step was taken. A cut request is not held. The filter decides again at its next frame,
-  and its step is taken once the written adjustment has been applied, two frames after the cut.
+  filter's step was taken. A cut request is not held. The filter's request in the next frame meets
+  the written adjustment still pending, and the one after is taken, so the filter's step adjusts
+  the third frame after the cut's frame instead of the first.
 - ``STATUS`` bit 11, ``frame_adj_dropped`` (W1C), is set whenever the front end refuses a
   ``FRAME_ADJ`` write, whether the pending adjustment came from the filter or from an earlier
   write. A write of 1 clears it, and so does ``rst_n``, but the soft resets do not.
