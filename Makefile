@@ -23,7 +23,7 @@ PDN_DB := $(FLOW)/pdn/helmsman_chip.odb
 PLACE_DB := $(FLOW)/place/helmsman_chip.odb
 PLACE_DEF := $(FLOW)/place/helmsman_chip.def
 
-.PHONY: all synth unit-sizes floorplan place cts clock-report route eco fill gds layout timing timing-cts early equivalence equivalence-synth test-equivalence-synth check-floorplan test-check-floorplan image clean bench bench-long ci check-model export signoff FORCE
+.PHONY: signoff-releases-1 all synth unit-sizes floorplan place cts clock-report route eco fill gds layout timing timing-cts early equivalence equivalence-synth test-equivalence-synth check-floorplan test-check-floorplan image clean bench bench-long ci check-model export signoff FORCE
 all: place timing check-floorplan
 
 # Refresh a stamp only when the sums of its inputs change
@@ -242,7 +242,7 @@ bench-long:
 # Continuous integration: bench, flow through placement, equivalence, constraints and floorplan, and a short
 # seeded regression of both releases
 ci: bench check-model place timing equivalence equivalence-synth test-equivalence-synth early check-floorplan test-check-floorplan \
-    eco-bench eco-unit test-eco-unit regression-short test-regression
+    eco-bench eco-unit test-eco-unit r2-ci regression-short test-regression
 
 # The reference model checked against itself
 check-model:
@@ -269,10 +269,11 @@ drc-extra: $(FINAL_DB)
 	$(SIGNOFF) run $(DRC_EXTRA)/helmsman.toml --only drc --out $(DRC_EXTRA)/run -j 8 | tee $(DRC_EXTRA)/run.log
 	@grep -q "^PASS  drc" $(DRC_EXTRA)/run.log
 
-# Whole sign-off from a clean checkout: layout to GDS, the hand-off views that the command compares with their
-# committed copies, the sign-off command, then the project's checks and reports with their failure cases. The IR
-# report takes the activity of the command's own workload run. Release 1.1's ECO and its own sign-off follow.
-signoff: $(FINAL_DB) layout
+# Whole sign-off of releases 1.0 and 1.1 from a clean checkout: layout to GDS, the hand-off views that the command
+# compares with their committed copies, the sign-off command, then the project's checks and reports with their
+# failure cases. The IR report takes the activity of the command's own workload run. Release 1.1's ECO and its own
+# sign-off follow. The current release's sign-off is r2-signoff, below.
+signoff-releases-1: $(FINAL_DB) layout
 	$(MAKE) handoff spare-report
 	$(SIGNOFF) run signoff/helmsman.toml --out build/signoff/helmsman -j 8 $(SIGNOFF_ARGS) | tee build/signoff_run.log
 	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/signoff_run.log
@@ -284,3 +285,7 @@ signoff: $(FINAL_DB) layout
 include scripts/eco1.mk
 include scripts/eco1_tests.mk
 include scripts/regression.mk
+include scripts/release2.mk
+
+# Sign-off of the current release, 2.0
+signoff: r2-signoff

@@ -1,0 +1,208 @@
+# Release 2.0: release 1.1's function laid out again on the same outline
+
+R2 := build/r2
+R2_STAMPS := $(R2)/stamps
+R2_FLOW := flow/setup.tcl flow/config.tcl flow/scan.tcl flow/r2/setup.tcl flow/r2/parasitics.tcl flow/r2/clock.tcl flow/r2/scan_order.tcl
+R2_ENV = FLOW_BUILD=$(R2)
+
+# Run a stage of release 2.0 with its log in the release's own folder
+define r2_stage
+	@mkdir -p $(R2)/logs
+	@echo "make: r2 $(1) started"
+	@start=$$(date +%s); $(2) > $(R2)/logs/$(1).log 2>&1 || { tail -30 $(R2)/logs/$(1).log; echo "make: r2 $(1) failed, see $(R2)/logs/$(1).log"; exit 1; }; \
+	  echo "make: r2 $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+# Netlist: release 1.1's patched RTL, synthesized as for the ECO's proof
+R2_SYNTH := $(R2)/synth/helmsman_chip.v
+$(R2_STAMPS)/synth.sums: $(ECO1_SYNTH) FORCE
+	$(stamp)
+$(R2_SYNTH): $(R2_STAMPS)/synth.sums
+	@mkdir -p $(R2)/synth
+	cp $(ECO1_SYNTH) $@
+
+# Floorplan, power grid and global placement, as release 1.0's
+R2_FLOORPLAN_DB := $(R2)/floorplan/helmsman_chip.odb
+R2_PDN_DB := $(R2)/pdn/helmsman_chip.odb
+R2_PLACE_DB := $(R2)/place/helmsman_chip.odb
+R2_PLACE_DEF := $(R2)/place/helmsman_chip.def
+$(R2_STAMPS)/floorplan.sums: $(R2_SYNTH) $(FLOW_COMMON) flow/floorplan.tcl FORCE
+	$(stamp)
+$(R2_FLOORPLAN_DB): $(R2_STAMPS)/floorplan.sums
+	$(call r2_stage,floorplan,$(R2_ENV) $(PNR_RUN) flow/floorplan.tcl)
+$(R2_STAMPS)/pdn.sums: $(R2_FLOORPLAN_DB) $(FLOW_COMMON) flow/pdn.tcl flow/supply_pads.tcl FORCE
+	$(stamp)
+$(R2_PDN_DB): $(R2_STAMPS)/pdn.sums
+	$(call r2_stage,pdn,$(R2_ENV) $(PNR_RUN) flow/pdn.tcl)
+$(R2_STAMPS)/place.sums: $(R2_PDN_DB) $(FLOW_COMMON) flow/place.tcl $(SDC_FILES) FORCE
+	$(stamp)
+$(R2_PLACE_DB) $(R2_PLACE_DEF): $(R2_STAMPS)/place.sums
+	$(call r2_stage,place,$(R2_ENV) $(PNR_RUN) flow/place.tcl)
+r2-place: $(R2_PLACE_DB)
+
+# Clock distribution, then the chains stitched again in tree order
+R2_CTS_DB := $(R2)/cts/helmsman_chip.odb
+$(R2_STAMPS)/cts.sums: $(R2_PLACE_DB) $(R2_FLOW) flow/r2/cts.tcl $(SDC_FILES) FORCE
+	$(stamp)
+$(R2_CTS_DB): $(R2_STAMPS)/cts.sums
+	$(call r2_stage,cts,$(R2_ENV) $(PNR_RUN) flow/r2/cts.tcl)
+	@grep -E "^cts:|^scan:.*hops|^worst" $(R2)/logs/cts.log | tail -12
+r2-cts: $(R2_CTS_DB)
+
+.PHONY: r2-place r2-cts
+
+# Hold in the test modes, then in the functional mode with its setup won back, then the test modes again
+R2_HOLD_DB := $(R2)/hold/helmsman_chip.odb
+$(R2_STAMPS)/hold.sums: $(R2_CTS_DB) $(R2_FLOW) flow/r2/hold.tcl $(SDC_FILES) FORCE
+	$(stamp)
+$(R2_HOLD_DB): $(R2_STAMPS)/hold.sums
+	$(call r2_stage,hold_capture,$(R2_ENV) FLOW_FROM=cts FLOW_MODE=capture $(PNR_RUN) flow/r2/hold.tcl)
+	$(call r2_stage,hold_shift,$(R2_ENV) FLOW_FROM=hold FLOW_MODE=shift $(PNR_RUN) flow/r2/hold.tcl)
+	$(call r2_stage,hold_func,$(R2_ENV) FLOW_FROM=hold FLOW_MODE=func $(PNR_RUN) flow/r2/hold.tcl)
+	$(call r2_stage,hold_capture_again,$(R2_ENV) FLOW_FROM=hold FLOW_MODE=capture $(PNR_RUN) flow/r2/hold.tcl)
+	$(call r2_stage,hold_shift_again,$(R2_ENV) FLOW_FROM=hold FLOW_MODE=shift $(PNR_RUN) flow/r2/hold.tcl)
+	@grep -h "^hold: .* hold cells" $(R2)/logs/hold_*.log
+r2-hold: $(R2_HOLD_DB)
+
+# Spares, diodes, global and detailed routing
+R2_ROUTE_DB := $(R2)/route/helmsman_chip.odb
+$(R2_STAMPS)/route.sums: $(R2_HOLD_DB) $(R2_FLOW) flow/r2/route.tcl $(SDC_FILES) FORCE
+	$(stamp)
+$(R2_ROUTE_DB): $(R2_STAMPS)/route.sums
+	$(call r2_stage,route,$(R2_ENV) $(PNR_RUN) flow/r2/route.tcl)
+	@grep -E "^route:|GRT-9010|overflow|violations" $(R2)/logs/route.log | tail -8
+r2-route: $(R2_ROUTE_DB)
+
+# Last repairs on the routed layout, then hold in each test mode
+R2_ECO_DB := $(R2)/eco/helmsman_chip.odb
+$(R2_STAMPS)/eco.sums: $(R2_ROUTE_DB) $(R2_FLOW) flow/r2/eco.tcl flow/r2/eco_hold.tcl flow/clock_balance.tcl $(SDC_FILES) FORCE
+	$(stamp)
+$(R2_ECO_DB): $(R2_STAMPS)/eco.sums
+	$(call r2_stage,eco,$(R2_ENV) $(PNR_RUN) flow/r2/eco.tcl)
+	$(call r2_stage,eco_hold_shift,$(R2_ENV) FLOW_MODE=shift $(PNR_RUN) flow/r2/eco_hold.tcl)
+	$(call r2_stage,eco_hold_capture,$(R2_ENV) FLOW_MODE=capture $(PNR_RUN) flow/r2/eco_hold.tcl)
+	@grep -hE "^eco:|^eco_hold:" $(R2)/logs/eco.log $(R2)/logs/eco_hold_*.log
+r2-eco: $(R2_ECO_DB)
+
+# Metal fill, the merged GDS and the database that sign-off reads
+R2_FILL_DB := $(R2)/fill/helmsman_chip.odb
+$(R2_STAMPS)/fill.sums: $(R2_ECO_DB) $(FLOW_COMMON) flow/fill.tcl FORCE
+	$(stamp)
+$(R2_FILL_DB): $(R2_STAMPS)/fill.sums
+	$(call r2_stage,fill,$(R2_ENV) $(PNR_RUN) flow/fill.tcl)
+R2_FINAL := $(R2)/final
+R2_FINAL_DEF := $(R2_FINAL)/helmsman_chip.def
+R2_FINAL_GDS := $(R2_FINAL)/helmsman_chip.gds
+R2_FINAL_DB := $(R2_FINAL)/helmsman_chip.odb
+$(R2_FINAL_GDS): $(R2_FILL_DB) flow/gds.py flow/gds_fill.py flow/config.tcl
+	@mkdir -p $(R2_FINAL)
+	cp $(R2)/fill/helmsman_chip.def $(R2_FINAL_DEF)
+	$(call merge_gds,$(R2_FINAL),r2_)
+$(R2_FINAL_DB): $(R2_FINAL_GDS) scripts/export_db.tcl flow/setup.tcl
+	$(call r2_stage,export,EXPORT_DEF=$(R2_FINAL_DEF) EXPORT_DB=$@ $(VIEW_RUN) scripts/export_db.tcl)
+r2-gds: $(R2_FINAL_DB)
+
+.PHONY: r2-hold r2-route r2-eco r2-gds
+
+# Parasitics of the filled layout, the picture and the clock and hold reports
+R2_FINAL_SPEF := $(R2_FINAL)/helmsman_chip.slow.spef $(R2_FINAL)/helmsman_chip.fast.spef
+$(R2_FINAL_SPEF) &: $(R2_FILL_DB) flow/r2/extract_final.tcl $(R2_FLOW)
+	$(call r2_stage,extract_final,$(R2_ENV) $(PNR_RUN) flow/r2/extract_final.tcl)
+$(R2_FINAL)/helmsman_chip.png: $(R2_FINAL_GDS)
+	LAYOUT_DEF=$(R2)/eco/helmsman_chip.def LAYOUT_IMAGE=$@ $(VIEW_RUN) scripts/layout_image.tcl
+R2_REPORTS := $(R2)/reports
+R2_CLOCK_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift capture,$(R2_REPORTS)/clock_targets_$(corner)_$(mode).txt))
+$(R2_REPORTS)/clock_targets_%.txt: $(R2_FINAL_SPEF) scripts/clock_targets.tcl
+	@mkdir -p $(R2_REPORTS)
+	CLOCK_LAYOUT=$(R2)/fill/helmsman_chip.odb CLOCK_SPEF=$(R2_FINAL)/helmsman_chip.$(word 1,$(subst _, ,$*)).spef \
+	    CLOCK_CORNER=$(word 1,$(subst _, ,$*)) CLOCK_MODE=$(word 2,$(subst _, ,$*)) CLOCK_OUTPUT=$@ \
+	    $(PNR_TOOL) -exit -no_splash -threads 4 scripts/clock_targets.tcl > $(R2_REPORTS)/clock_targets_$*.log 2>&1 || \
+	    { tail -5 $(R2_REPORTS)/clock_targets_$*.log; exit 1; }
+$(R2_REPORTS)/hold_classes_%.txt: $(R2_FINAL_SPEF) scripts/hold_classes.tcl
+	@mkdir -p $(R2_REPORTS)
+	HOLD_LAYOUT=$(R2)/fill/helmsman_chip.odb HOLD_SPEF=$(R2_FINAL)/helmsman_chip.fast.spef HOLD_MODE=$* HOLD_OUTPUT=$@ \
+	    $(PNR_TOOL) -exit -no_splash -threads 4 scripts/hold_classes.tcl > $(R2_REPORTS)/hold_classes_$*.log 2>&1 || \
+	    { tail -5 $(R2_REPORTS)/hold_classes_$*.log; exit 1; }
+r2-clock-report: $(R2_CLOCK_RUNS) $(R2_REPORTS)/hold_classes_capture.txt
+	@grep -h "^clock_targets:" $(R2_CLOCK_RUNS)
+	@cat $(R2_REPORTS)/hold_classes_capture.txt
+r2-layout: $(R2_FINAL_DB) $(R2_FINAL_SPEF) $(R2_FINAL)/helmsman_chip.png
+.PHONY: r2-clock-report r2-layout
+
+# Placed timing, the early run, equivalence and the floorplan check, as continuous integration runs them
+$(R2)/timing/place_%.txt: $(R2_PLACE_DB) $(FLOW_COMMON) flow/timing.tcl $(SDC_FILES)
+	$(call r2_stage,timing_$*,$(R2_ENV) FLOW_STAGE=place FLOW_MODE=$* $(PNR_RUN) flow/timing.tcl)
+	@cat $@
+r2-timing: $(foreach mode,$(MODES),$(R2)/timing/place_$(mode).txt)
+r2-early: $(R2_PLACE_DEF)
+	$(SIGNOFF) run signoff/helmsman_r2.toml --early $(R2_PLACE_DEF) --out build/signoff/r2_early
+r2-check-floorplan: $(R2_PLACE_DEF)
+	CHECK_DEF=$(R2_PLACE_DEF) $(VIEW_RUN) scripts/check_floorplan.tcl
+$(R2_STAMPS)/equivalence.sums: $(R2_PLACE_DB) $(ECO1_SRC)/applied $(EQ_FILES) FORCE
+	$(stamp)
+$(R2)/equivalence/passed: $(R2_STAMPS)/equivalence.sums
+	@rm -f $@
+	$(call r2_stage,equivalence,$(EQ_RUN) $(R2) $(ECO1_SRC)/files.f $(R2)/place/helmsman_chip.v equivalence)
+	@tail -2 $(R2)/logs/equivalence.log
+	@touch $@
+r2-equivalence: $(R2)/equivalence/passed
+r2-ci: r2-place r2-timing r2-equivalence r2-early r2-check-floorplan
+.PHONY: r2-timing r2-early r2-check-floorplan r2-equivalence r2-ci
+
+# Hand-off views, the project's checks with their failure cases, and the reports beside sign-off
+R2_HANDOFF := build/handoff_r2
+R2_HANDOFF_VARS := HANDOFF_LAYOUT=$(R2_FINAL) HANDOFF=$(R2_HANDOFF)
+R2_CHECK_VARS := CHECK_LAYOUT=$(R2_FINAL) CHECK_NETLIST=$(R2)/eco/helmsman_chip.v CHECKS_BUILD=build/checks_r2 \
+    CASE_DEF=$(R2_PLACE_DEF) CASE_NETLIST=$(R2)/place/helmsman_chip.v
+r2-handoff: $(R2_FINAL_DB) $(R2_FINAL_SPEF)
+	$(MAKE) --no-print-directory handoff spare-report $(R2_HANDOFF_VARS)
+r2-handoff-docs: r2-handoff
+	@mkdir -p doc/handoff/r2
+	cp $(R2_HANDOFF)/scan_chains.txt $(R2_HANDOFF)/manifest.txt $(R2_HANDOFF)/spares/spares.txt doc/handoff/r2/
+r2-checks: $(R2_FINAL_DB) $(R2_FINAL_SPEF)
+	$(MAKE) --no-print-directory checks $(R2_CHECK_VARS)
+r2-test-checks: $(R2_FINAL_DB) $(R2_FINAL_SPEF)
+	$(MAKE) --no-print-directory test-checks $(R2_CHECK_VARS)
+r2-ir-report: $(R2_FINAL_DB)
+	$(MAKE) --no-print-directory ir-report test-ir-report $(R2_HANDOFF_VARS) IR_ACTIVITY=build/signoff/helmsman_r2/activity/activity.tcl
+r2-bist-timed: $(R2_FINAL_DB) $(ECO1_SRC)/applied
+	DESIGN_JSON=design_eco1.json $(MAKE) --no-print-directory bist-timed test-bist-timed BIST_BUILD=build/bistwork_r2 \
+	    BIST_NETLIST=$(R2)/eco/helmsman_chip.v BIST_DEF=$(R2_FINAL_DEF)
+r2-fill-rc-report: r2-handoff
+	$(MAKE) --no-print-directory fill-rc-report $(R2_HANDOFF_VARS) FILL_RC=build/fill_rc_r2
+
+# Flow's slack against sign-off's on the 100 worst paths of each mode at each corner, from the sign-off run's SPEF
+R2_SIGNOFF_SPEF := build/signoff/helmsman_r2/parasitics
+R2_CORRELATION_RUNS := $(foreach corner,slow fast,$(foreach mode,$(MODES),$(R2_REPORTS)/correlation_$(corner)_$(mode).txt))
+$(R2_REPORTS)/correlation_%.txt: $(R2_FINAL_SPEF) scripts/correlation.tcl
+	@mkdir -p $(R2_REPORTS)
+	@corner=$(word 1,$(subst _, ,$*)); test -f $(R2_SIGNOFF_SPEF)/$$(echo $$corner | sed 's/slow/slow_1p08V_125C/; s/fast/fast_1p32V_m40C/').spef || \
+	    { echo "FAIL correlation: no sign-off SPEF in $(R2_SIGNOFF_SPEF)"; exit 1; }
+	CORRELATION_LAYOUT=$(R2)/fill/helmsman_chip.odb CORRELATION_MODE=$(word 2,$(subst _, ,$*)) CORRELATION_CORNER=$(word 1,$(subst _, ,$*)) \
+	    CORRELATION_FLOW_SPEF=$(R2_FINAL)/helmsman_chip.$(word 1,$(subst _, ,$*)).spef \
+	    CORRELATION_SIGNOFF_SPEF=$(R2_SIGNOFF_SPEF)/$(if $(filter slow,$(word 1,$(subst _, ,$*))),slow_1p08V_125C,fast_1p32V_m40C).spef \
+	    $(PNR_TOOL) -exit -no_splash -threads 4 scripts/correlation.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	@mv $@.new $@
+r2-correlation: $(R2_CORRELATION_RUNS)
+	@grep -h "^correlation:" $(R2_CORRELATION_RUNS)
+.PHONY: r2-correlation
+
+# Proofs against the patched RTL: its synthesis, the netlist that the layout starts from, and the routed netlist
+r2-equivalence-synth: eco-equivalence-synth
+$(R2)/equivalence_final/passed: $(R2_FINAL_DB) $(ECO1_SRC)/applied $(EQ_FILES)
+	@rm -f $@
+	$(call r2_stage,equivalence_final,$(EQ_RUN) $(R2) $(ECO1_SRC)/files.f $(R2)/eco/helmsman_chip.v equivalence_final)
+	@tail -2 $(R2)/logs/equivalence_final.log
+	@touch $@
+r2-equivalence-final: $(R2)/equivalence_final/passed
+.PHONY: r2-equivalence-final
+
+# Sign-off of release 2.0 from a clean checkout: layout to GDS, hand-off views, the sign-off command, then the
+# project's checks and reports with their failure cases, and the bench runs that release 1.1's RTL and bench share
+r2-signoff: r2-layout
+	$(MAKE) r2-handoff
+	$(SIGNOFF) run signoff/helmsman_r2.toml --out build/signoff/helmsman_r2 -j 8 $(SIGNOFF_ARGS) | tee build/signoff_r2_run.log
+	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/signoff_r2_run.log
+	$(MAKE) r2-checks r2-test-checks r2-equivalence-synth r2-equivalence-final r2-ir-report r2-bist-timed r2-fill-rc-report r2-clock-report r2-correlation \
+	    regression test-regression bench-window test-bench-window
+.PHONY: r2-handoff r2-handoff-docs r2-checks r2-test-checks r2-ir-report r2-bist-timed r2-fill-rc-report r2-equivalence-synth r2-signoff
