@@ -139,7 +139,13 @@ proc lay_bisection {tree prefix input step trunk_master tap_master nets} {
     set taps {}
     if {[tree_height $tree] == 2} {
         lassign [take_gated $tree] tree gated
-        lappend taps {*}[gate_taps $gated $prefix $point $input $tap_master]
+        set feed $input
+        if {[llength $gated] > 48} {
+            # Feed the gates' taps from a buffer of their own where they would take the node past eight loads
+            set feed [clock_buffer ${prefix}_gates $tap_master $point $input]
+            lappend made $feed
+        }
+        lappend taps {*}[gate_taps $gated $prefix $point $feed $tap_master]
     }
     foreach side {0 1} child [lrange $tree 2 3] {
         set child_point [lindex $child 1]
@@ -170,9 +176,9 @@ proc even_branches {branches refresh {window 0.0}} {
             set lag [expr {($latest - $window - [dict get $latencies $pin]) / $pad_delay}]
             set count [expr {$pass == 0 ? int(floor($lag)) : int(round($lag))}]
             if {$count <= 0} continue
-            lassign [split $pin /] inst_name
+            set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
             lassign [[$block findInst $inst_name] getLocation] x y
-            pad_pin $pin [list [um $x] [um $y]] $count
+            pad_branch $pin [list [um $x] [um $y]] $count
             lappend padded $net [dict get $latencies $pin] $count
             incr total $count
         }
@@ -256,6 +262,31 @@ proc take_gated {tree} {
 # Hang clock gates and inverters from taps of their own at a point, eight to a tap, and return {point net} pairs
 proc gate_taps {pins prefix point input master} {
     set taps {}
+
+    # Give each macro a buffer of its own beside its clock pins, which lie far apart along the macros' edges
+    set block [ord::get_db_block]
+    set macros {}
+    set loads {}
+    foreach iterm $pins {
+        if {[[[$iterm getInst] getMaster] isBlock]} { dict lappend macros [[$iterm getInst] getName] $iterm } else { lappend loads $iterm }
+    }
+    set index 0
+    dict for {name group} $macros {
+        set box [[lindex $group 0] getBBox]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${prefix}_macro_$index]
+        set net [odb::dbNet_create $block ${prefix}_macro_${index}_clk]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - round(10 * [$block getDefUnits])}]
+        $buffer setPlacementStatus PLACED
+        lappend loads [$buffer findITerm A]
+        incr index
+    }
+    set pins $loads
     for {set first 0} {$first < [llength $pins]} {incr first 8} {
         set tap [clock_buffer ${prefix}_gates_$first $master $point $input]
         lappend taps $point $tap
@@ -265,4 +296,15 @@ proc gate_taps {pins prefix point input master} {
         }
     }
     return $taps
+}
+
+# Put pad buffers in front of a clock pin, at a point
+# The new nets take the pin's name with every character but letters and digits made an underscore, since an
+# escaped bus index in a net name does not survive the parasitics file.
+proc pad_branch {pin point count} {
+    regsub -all {[^A-Za-z0-9]+} $pin _ name
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins $pin]] -location $point \
+            -buffer_name ${name}_pad -net_name ${name}_pad
+    }
 }
