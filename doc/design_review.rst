@@ -6,7 +6,8 @@ DR-15 come from that review. Rows SR-1 to SR-5 come from a second review of the 
 which changed some of the earlier fixes (SR-4 tightens DR-10). Rows IR-1 to IR-7 form the group
 found during implementation. IR-1 and IR-2 came up when the steering and the message timing were
 worked through the units' specifications, and IR-3 to IR-7 in the runs of the top-level testbench.
-Rows ECO-1 to ECO-5, in a section of their own, come from the review of release 1.1's change.
+Rows ECO-1 to ECO-5, in a section of their own, come from the review of release 1.1's change, and
+rows R2-1 to R2-5, in the last section, from the review of release 2.0's layout plan.
 Each row gives the case that fails without the fix, the fix that was adopted, and the testbench run
 (``+test=NAME``) or flow step that must show it. The status is updated when that run or step
 passes.
@@ -358,3 +359,87 @@ named here are those of release 1.1's testbench and of the checks on the ECO net
        mutant that only this test catches is listed with that reason.
      - Register block unit test (``make eco-unit``)
      - shown
+
+Release 2.0
+-----------
+
+Release 2.0 lays out release 1.1's function again on the same outline, pads, keep-out, clocks,
+modes and constraints, to take back power and area. The RTL does not change. The plan was reviewed
+once before layout work, and rows R2-1 to R2-5 come from that review. Each fix is part of the
+plan. The make targets named here are release 2.0's, and sign-off means the sign-off command's run
+on release 2.0's configuration (``helmsman_r2``). A row stays open until the closing run shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R2-1
+     - In ``shift`` and ``capture`` the sample domain runs on ``clk_core`` through its mux and is
+       aligned with the core. In release 1.1 that path (the test feed round the keep-out, then the
+       sample trunk along the south edge, 23 ``buf_16`` in all) takes about 4.2 ns at the slow
+       corner. A core tree of 3.0 ns would be padded back up to it. Left unaligned, the paths
+       from the core into the sample domain would miss hold in ``capture`` by about 0.47 ns at
+       the fast corner.
+     - high
+     - The sample trunk and the test feeds are laid out with the core's distribution. The sample
+       clock mux stands at the keep-out's northeast corner, on the shortest way from the core's
+       root buffer to the DAC pads, and the sample trunk runs straight across to the DAC pads.
+       The core's insertion delay meets its target in ``func``, ``shift`` and ``capture``. A
+       test feed that comes early is padded, and the core's head is not.
+     - Clock report (``make r2-clock-report``, ``scripts/clock_targets.tcl``) in ``func``,
+       ``shift`` and ``capture``, with the pad buffers in the head counted, and sign-off hold in
+       ``capture`` at the fast corner
+     - open
+   * - R2-2
+     - ``func`` holds ``scan_en`` low and drops hold on the crossings, so a hold cell on a scan
+       hop or a capture crossing looks idle in that mode. Setup repair with buffer removal in
+       ``func`` takes it out, and hold in ``shift`` then fails at the fast corner. Padding the
+       taps after the last hold repair also lowers the hold slack of paths into those taps.
+     - high
+     - Setup repair keeps every hold cell (``dont_touch``) and removes no buffer, and the flow
+       has no separate power recovery that could take one out. After routing and the taps' last padding, hold is repaired again at the fast
+       corner in ``func``, which ``bist`` equals, and in ``shift`` and ``capture``. The cells
+       added there count towards the total.
+     - Sign-off hold in ``shift`` and ``capture`` at the fast corner, and the scan shift
+       simulation of the final netlist (``make r2-checks``)
+     - open
+   * - R2-3
+     - Removing every hold cell on scan hops would still leave about 1,991 of release 1.1's 3,546.
+       Leaves of at most eight pins also keep about 1,290 scan hops between leaves.
+     - medium
+     - The target is at most 2,000 hold cells, with the cells counted by class on release 1.1
+       and on release 2.0.
+     - Class table of R22 and of the closing run (``scripts/hold_classes.tcl``)
+     - open
+   * - R2-4
+     - A bound of 0.25 ns on clock pins at the slow corner fails sign-off's 150 ps at the typical
+       corner, because edges are about 1.54 times slower at slow. Release 1.1's worst clock pin at
+       the slow corner, 0.269 ns, is most likely on the ``clk_core`` pad's first net.
+     - medium
+     - The leaves are sized to the typical corner's limit with margin, about 0.14 ns at typical
+       and 0.22 ns at slow. The pad drives one buffer at the keep-out's corner and nothing else,
+       which keeps its first net under about 45 fF.
+     - Sign-off's clocks check, and the project's slew check in every mode at the slow and fast
+       corners (``scripts/check_clock_slew.tcl`` in ``make r2-checks``) with the clock report
+       (``scripts/clock_targets.tcl``)
+     - open
+   * - R2-5
+     - A correlation bar of 2% of the period (0.146 ns in ``func``, 0.80 ns in ``shift`` and
+       ``capture``) is wider than the 0.11 ns error that it is meant to remove. Downsizing to a
+       margin of 0.05 ns on wires equal to sign-off's leaves the fill's load of 0.18 ns (R13)
+       unpaid.
+     - medium
+     - The flow's slack stays within 0.02 ns of sign-off's for setup and 0.01 ns for hold, on the
+       100 worst paths of each mode at both corners, on a routed trial and on the final layout:
+       the flow extracts with sign-off's own extraction and reads sign-off's Liberty. The flow
+       does no downsizing for power, so no repair gives back setup slack below its margin, and
+       the timing with the fill in the parasitics is measured in every mode at both corners.
+     - Correlation table (``scripts/correlation.tcl``, R22 for release 1.1 and the closing run for
+       release 2.0) and ``make r2-fill-rc-report`` in every mode at both corners
+     - open

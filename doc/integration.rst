@@ -21,6 +21,9 @@ the command, and the README lists what is open. The RTL is frozen, and the die s
 are derived from its placed design. At the peak workload the chip draws 39.0 mW at the typical
 corner, and the static drop is 0.22% on ``VDD`` and 0.19% on ``VSS`` (R16, R17).
 
+Release 2.0 lays out release 1.1's function again to take back power and area. It keeps the
+footprint, pads and pins described here, and section Release 2.0 below gives what changes for you.
+
 Supplies and pads
 -----------------
 
@@ -223,3 +226,24 @@ ECO layout.
      - constraints of each mode, standing alone
    * - ``pads.txt``, ``keepout.txt``, ``scan_chains.txt``
      - pad list with bond-pad centres, keep-out, and scan chains for ATPG
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's RTL laid out again on the same die. The outline, the pads and their
+order, the pins and their sides, the supplies, the keep-out and the constraints are unchanged, so
+the package, the bonding and the board need no change. The budgets at the pins, the clocks, the
+reset sequence, the self-test and the register bring-up above apply as written.
+
+Every layer of the layout is new, so take all of release 2.0's views and none of release 1.1's.
+``make r2-handoff`` writes them to ``build/handoff_r2/``: the GDS, the netlists, the SPEF, the
+constraints, the abstract and the timing models. The power figure is in release 2.0's sign-off
+report. The scan chains are stitched in a new order, so the ATPG patterns must be generated again
+from ``doc/handoff/r2/scan_chains.txt``. The pad list and ``keepout.txt`` stay those in
+``doc/handoff/``.
+
+In release 1.1 the sample clock mux stands beside the ``adc_clk`` pad. In release 2.0 it stands at
+the keep-out's northeast corner, and ``adc_clk`` reaches it over a trunk of its own. This changes
+the insertion delay of ``adc_clk`` inside the chip, and with it the setup and hold that the chip
+needs at ``adc_data``, so you must take the ADC interface's timing from release 2.0's timing
+views. ``dac_clk`` still shares the sample trunk with the DAC data up to the DAC pads.

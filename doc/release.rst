@@ -1,6 +1,140 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 lays out release 1.1's function again on the same outline, to take back power and
+area. Its netlist is synthesized from release 1.1's patched RTL (``rtl/`` with ``eco/rtl.patch``),
+the netlist against which release 1.1's ECO was proved, and its bench is release 1.1's. No RTL
+changes, so the function is release 1.1's, and only the order of the scan chains differs (see
+Layout changes). The layout is new and every layer of the GDS changes, so release 2.0 needs a full
+mask set. The measured figures are in the README, section Targets and results, and in the record
+of release 2.0's closing run.
+
+What stays
+~~~~~~~~~~
+
+The die and core outline, the pads and their order, the pins and their sides, the keep-out, the
+power grid and the routing layers are release 1.1's. So are the clock names, the modes and the
+constraints in ``constraints/``. The pad list and the keep-out file in ``doc/handoff/`` hold for
+release 2.0 unchanged, and its sign-off compares them with the ones rebuilt from its layout.
+
+Releases 1.0 and 1.1 stay buildable as released. Their flow files are unchanged, and
+``make signoff-releases-1`` rebuilds both and signs them off as in R19.
+
+Layout changes
+~~~~~~~~~~~~~~
+
+Release 2.0 takes power and area back in the clock distribution, the scan order and the margins
+of the repairs. The flow of release 2.0 is in ``flow/r2/``, and ``scripts/release2.mk`` runs it.
+
+- ``clk_core`` is distributed from the southwest corner. The pad drives one ``buf_8`` at the
+  keep-out's southeast corner and nothing else. From there a spine of ``buf_16`` repeaters, at
+  most 350 um apart on Metal4 and Metal5 with double width and spacing, reaches the top node of
+  a bisection tree. The tree splits the clock pins into 32 taps, and each node stands midway
+  between its two children, so every tap is the same wire length and number of repeaters from
+  the top node. Each tap drives its registers through a tree of ``buf_4`` leaves with at most
+  eight pins each.
+- Clock gates, clock inverters and the SRAMs' clock pins hang from taps of their own two levels
+  above the leaves. The macros then take their clock before the registers that feed them, which
+  needs fewer hold cells at the SRAM inputs and leaves more time for the read paths. Taps and
+  gates are padded to within 0.08 ns of the latest.
+- The sample clock mux moves from the ``adc_clk`` pad to the keep-out's northeast corner, on the
+  shortest way from the core's root buffer to the DAC pads, and ``adc_clk`` reaches it over a
+  trunk of its own. The sample trunk runs straight across to the DAC pads instead of round the
+  south edge and the keep-out. The forwarded ``dac_clk`` still shares the sample trunk with the
+  DAC data.
+- The scan chains are stitched again after the clock tree, in the order in which the tree reaches
+  the flops. Flops on one leaf are neighbours, and each lockup latch stands beside the flop before
+  it. There are still four balanced chains, but their members and order are new.
+- The flow extracts the routed layout with sign-off's extraction and reads sign-off's Liberty, and
+  the wire values used before routing are fitted to that extraction (R22).
+- Hold is repaired in ``capture``, ``shift`` and ``func`` after the clock tree with a margin of
+  0.02 ns, and with 0.08 ns of hold uncertainty at the macros instead of 0.15 ns. Setup repair
+  keeps every hold cell and removes no buffer. After routing and the taps' last padding, hold is
+  repaired again in ``shift`` and ``capture`` at the fast corner.
+
+The *Design Review* document, section Release 2.0, names the check or run that covers each point
+of the plan.
+
+Changes for chip integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The footprint does not change, so the package drawing, the bond plan and the board stay as they
+are. You need release 2.0's new views: the GDS, the netlists, the scan chain list, the parasitics,
+the timing models and the power figure. Because the sample clock mux has moved, the insertion
+delay of ``adc_clk`` inside the chip changes, so you must take the ADC interface's timing from
+release 2.0's timing views. The *Integration Notes*, section Release 2.0, give the details.
+
+Deliverables
+~~~~~~~~~~~~
+
+``make r2-handoff`` writes the views of release 2.0 to ``build/handoff_r2/``, in the same way as
+release 1.0's, and builds the layout first where needed. ``make r2-handoff-docs`` copies the
+small ones that are kept in the repository to ``doc/handoff/r2/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Deliverable
+     - Where
+   * - Merged GDS with pads, bond pads, SRAMs, seal ring and fill
+     - ``build/handoff_r2/helmsman_chip.gds``, SHA-256 in ``doc/handoff/r2/manifest.txt``
+   * - Routed netlists, without and with supply pins
+     - ``helmsman_chip.v``, ``helmsman_chip_pwr.v``
+   * - DEF, and SPEF at the slow, typical and fast corners
+     - ``helmsman_chip.def``, ``helmsman_chip_{slow,typ,fast}.spef``
+   * - Constraints of each mode, flat and standing alone
+     - ``helmsman_{func,shift,bist,capture}.sdc``
+   * - Abstract and timing models
+     - ``helmsman_chip.lef``, ``helmsman_chip_{slow,typ,fast}.lib``
+   * - Scan chain list
+     - ``doc/handoff/r2/scan_chains.txt``
+   * - Pad list and keep-out, unchanged
+     - ``doc/handoff/pads.txt``, ``keepout.txt``
+   * - Spare cells and decap
+     - ``doc/handoff/r2/spares.txt``
+   * - Static IR drop
+     - ``build/handoff_r2/ir/``, written by ``make r2-ir-report``
+   * - Power at the typical corner with the workload's activity
+     - sign-off's power report in ``build/signoff/helmsman_r2/``
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff`` now builds and signs off release 2.0 (``make r2-signoff``). From a clean checkout
+it synthesizes the patched RTL, lays it out to the merged GDS, writes the views to
+``build/handoff_r2/`` and runs the sign-off command on ``signoff/helmsman_r2.toml``. It then runs
+the project's checks on the final layout (``make r2-checks``) with their failure cases, the proof
+of the patched RTL's netlist, the IR report, the BIST run on the routed netlist with slow-corner
+delays, the timing with the fill in the parasitics, the clock report, the seeded regression and
+the window run. The sign-off command compares the pad list, the keep-out file and the three files
+in ``doc/handoff/r2/`` with the ones just built.
+
+The configuration adds two goals to release 1.1's limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Goal
+     - Release 1.1 (R19)
+     - Release 2.0 at most
+   * - Power at the typical corner, workload activity
+     - 39.05 mW
+     - 35.1 mW
+   * - Cell area in sign-off's report (standard cells without fill and decap)
+     - 1,266,560 um2
+     - 1,228,000 um2
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+The known limitations of release 1.1 apply to release 2.0 as well, unless its closing run shows
+otherwise.
+
 Bench update after release 1.1
 ------------------------------
 

@@ -229,3 +229,23 @@ paths, the cause and the fix.
      - n/a
      - layouts of R19
      - r21_regression.rst
+   * - R22
+     - 86dc353
+     - measurement of release 1.1's layout and sign-off results: power, hold cells, clocks, correlation
+     - +0.543 (R19)
+     - 0
+     - +0.099 (R19)
+     - n/a
+     - n/a
+     - layouts of R19
+     - r22_baseline.rst
+   * - R23
+     - e4eae85
+     - release 2.0 to GDS, sign-off timing, electrical, power, routing and bench
+     - +0.465 (sign-off)
+     - 0
+     - +0.083 (sign-off, fast)
+     - 0
+     - 0 router violations
+     - 66,585 placed, 1.212 mm2 of cells, 56.3%
+     - r23_release_2_0_trial.rst
