@@ -18,7 +18,8 @@ R2_SYNTH := $(R2)/synth/helmsman_chip.v
 $(R2_STAMPS)/synth.sums: $(ECO1_SYNTH) FORCE
 	$(stamp)
 $(R2_SYNTH): $(R2_STAMPS)/synth.sums
-	@mkdir -p $(R2)/synth
+	@rm -rf $(R2)/synth && mkdir -p $(R2)/synth
+	cp -r $(ECO1)/synth/stages $(R2)/synth/
 	cp $(ECO1_SYNTH) $@
 
 # Floorplan, power grid and global placement, as release 1.0's
