@@ -249,3 +249,13 @@ paths, the cause and the fix.
      - 0 router violations
      - 66,585 placed, 1.212 mm2 of cells, 56.3%
      - r23_release_2_0_trial.rst
+   * - R24
+     - f3f62e2
+     - release 2.0 to GDS after the clock fixes, own clock and hold-class reports
+     - n/a
+     - n/a
+     - +0.073 (flow, fast)
+     - 0
+     - 0 router violations
+     - 879 hold cells
+     - r24_release_2_0_layout.rst
