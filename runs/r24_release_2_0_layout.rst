@@ -66,6 +66,51 @@ Of 10,501 scan hops, 8,636 stay within a leaf. The SRAMs take their clock 0.31 n
 registers that feed them on average, which leaves their own hold time to the hold cells at their
 inputs.
 
+Trials of a leaner tree
+-----------------------
+
+After R24 the tree below the taps was tried without the tree builder, to take out the inner
+``buf_4`` chains that R23 found: each tap's registers, and each gate's, were bisected into groups
+of at most eight, with a ``buf_4`` leaf at each group's centroid and ``buf_8`` levels above, so
+that every register of a net hangs the same number of levels below it. These trials were judged
+at the clock-tree stage on the same power estimate as R23's table (release 1.1's tree reads
+12.8 mW there, and R24's form 14.5 mW) and were not routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Tree cells below taps and gates
+     - Pad buffers
+     - Branches' latest
+     - Tree estimate
+   * - Own bisection trees, gates as synthesized
+     - 1,868
+     - 1,516
+     - 4.52 ns
+     - 18.3 mW
+   * - As above, gates split to 48 registers
+     - 1,820
+     - 1,978
+     - 4.50 ns
+     - 20.4 mW
+   * - As above, gates also split to 250 um
+     - 1,739
+     - 1,890
+     - 3.74 ns
+     - 21.5 mW
+   * - As above, gates on the leaves' taps, SRAMs two levels up
+     - 1,739
+     - 2,211
+     - 3.77 ns
+     - 22.9 mW
+
+The trees themselves came out lean, but the branches' latencies spread from 2.4 to 3.7 ns over
+427 branches, with a gate behind every far group of registers coming late, and padding every
+branch up to the latest took up to 2,200 pad buffers, which cost more than the tree saved. The
+spread has to be taken out by the tree's shape, not by padding, before the power goal can be
+met, so none of these forms was kept.
+
 Open
 ----
 
