@@ -9,8 +9,9 @@ area. Its netlist is synthesized from release 1.1's patched RTL (``rtl/`` with `
 the netlist against which release 1.1's ECO was proved, and its bench is release 1.1's. No RTL
 changes, so the function is release 1.1's, and only the order of the scan chains differs (see
 Layout changes). The layout is new and every layer of the GDS changes, so release 2.0 needs a full
-mask set. The measured figures are in the README, section Targets and results, and in the record
-of release 2.0's closing run.
+mask set. The measured figures are in the README, section Release 2.0, and in the run records.
+Release 2.0 draws more power at the workload than release 1.1 and misses its power goal, so it
+is not yet a release to tape out, and release 1.1 stays the one to build.
 
 What stays
 ~~~~~~~~~~
