@@ -34,7 +34,7 @@ helmsman_r2,bench_track_latency_cycles,95
 helmsman_r2,cell_area_um2,1.21233e+06
 helmsman_r2,core_area_um2,3.18323e+06
 helmsman_r2,die_area_um2,6.2997e+06
-helmsman_r2,excepted_endpoints,43423
+helmsman_r2,excepted_endpoints,43421
 helmsman_r2,exceptions,20
 helmsman_r2,hold_slack_ns,0.083337
 helmsman_r2,max_delays_ns,61.897
