@@ -395,7 +395,7 @@ on release 2.0's configuration (``helmsman_r2``). A row stays open until the clo
      - Clock report (``make r2-clock-report``, ``scripts/clock_targets.tcl``) in ``func``,
        ``shift`` and ``capture``, with the pad buffers in the head counted, and sign-off hold in
        ``capture`` at the fast corner
-     - open
+     - open: 3.018 ns at the latest register (R24); the sample domain meets the core within 0.02 ns with no pad buffer in the head, and capture hold passes at +0.088 ns (R25)
    * - R2-2
      - ``func`` holds ``scan_en`` low and drops hold on the crossings, so a hold cell on a scan
        hop or a capture crossing looks idle in that mode. Setup repair with buffer removal in
@@ -408,7 +408,7 @@ on release 2.0's configuration (``helmsman_r2``). A row stays open until the clo
        added there count towards the total.
      - Sign-off hold in ``shift`` and ``capture`` at the fast corner, and the scan shift
        simulation of the final netlist (``make r2-checks``)
-     - open
+     - shown (R25: hold +0.088 ns in shift and capture at the fast corner, every chain shifts on the routed netlist)
    * - R2-3
      - Removing every hold cell on scan hops would still leave about 1,991 of release 1.1's 3,546.
        Leaves of at most eight pins also keep about 1,290 scan hops between leaves.
@@ -416,7 +416,7 @@ on release 2.0's configuration (``helmsman_r2``). A row stays open until the clo
      - The target is at most 2,000 hold cells, with the cells counted by class on release 1.1
        and on release 2.0.
      - Class table of R22 and of the closing run (``scripts/hold_classes.tcl``)
-     - open
+     - shown (879 hold cells, R24)
    * - R2-4
      - A bound of 0.25 ns on clock pins at the slow corner fails sign-off's 150 ps at the typical
        corner, because edges are about 1.54 times slower at slow. Release 1.1's worst clock pin at
@@ -428,7 +428,7 @@ on release 2.0's configuration (``helmsman_r2``). A row stays open until the clo
      - Sign-off's clocks check, and the project's slew check in every mode at the slow and fast
        corners (``scripts/check_clock_slew.tcl`` in ``make r2-checks``) with the clock report
        (``scripts/clock_targets.tcl``)
-     - open
+     - open: sign-off's clocks check passes (R25), but one clock gate sees 0.431 ns at the slow corner (R24)
    * - R2-5
      - A correlation bar of 2% of the period (0.146 ns in ``func``, 0.80 ns in ``shift`` and
        ``capture``) is wider than the 0.11 ns error that it is meant to remove. Downsizing to a
@@ -442,4 +442,4 @@ on release 2.0's configuration (``helmsman_r2``). A row stays open until the clo
        the timing with the fill in the parasitics is measured in every mode at both corners.
      - Correlation table (``scripts/correlation.tcl``, R22 for release 1.1 and the closing run for
        release 2.0) and ``make r2-fill-rc-report`` in every mode at both corners
-     - open
+     - shown in R22 on release 1.1 (0.000 ns); on release 2.0 see R25
