@@ -428,7 +428,7 @@ on release 2.0's configuration (``helmsman_r2``). A row stays open until the clo
      - Sign-off's clocks check, and the project's slew check in every mode at the slow and fast
        corners (``scripts/check_clock_slew.tcl`` in ``make r2-checks``) with the clock report
        (``scripts/clock_targets.tcl``)
-     - open: sign-off's clocks check passes (R25), but one clock gate sees 0.431 ns at the slow corner (R24)
+     - open: sign-off's clocks check passes (R26), but nine clock pins exceed 0.3 ns at the slow corner, worst 0.431 ns (R25)
    * - R2-5
      - A correlation bar of 2% of the period (0.146 ns in ``func``, 0.80 ns in ``shift`` and
        ``capture``) is wider than the 0.11 ns error that it is meant to remove. Downsizing to a
@@ -442,4 +442,4 @@ on release 2.0's configuration (``helmsman_r2``). A row stays open until the clo
        the timing with the fill in the parasitics is measured in every mode at both corners.
      - Correlation table (``scripts/correlation.tcl``, R22 for release 1.1 and the closing run for
        release 2.0) and ``make r2-fill-rc-report`` in every mode at both corners
-     - shown in R22 on release 1.1 (0.000 ns); on release 2.0 see R25
+     - shown (0.000 ns in every mode at both corners on release 2.0's final layout, and the fill's load leaves +0.065 ns, R25)
