@@ -259,3 +259,23 @@ paths, the cause and the fix.
      - 0 router violations
      - 879 hold cells
      - r24_release_2_0_layout.rst
+   * - R25
+     - 45bdaa8
+     - release 2.0, whole sign-off from a clean checkout, project checks with make -k
+     - +0.491 (sign-off)
+     - 0
+     - +0.088 (sign-off, fast)
+     - 0
+     - 0
+     - 67,304 placed, 1.215 mm2 of cells, 56.4%
+     - r25_release_2_0_signoff.rst
+   * - R26
+     - 08cadfd
+     - release 2.0, closing sign-off from a clean checkout: SIGNOFF OPEN
+     - +0.491 (sign-off)
+     - 0
+     - +0.088 (sign-off, fast)
+     - 0
+     - 0
+     - as R25
+     - r26_closing.rst
