@@ -64,6 +64,9 @@ results: all passed but the direct proof of the routed netlist, which ended unde
      - 11.40 mW
      - 16.45 mW
 
-Not run or not checked here: the kit's extra DRC rules (``make drc-extra``), and a rebuild of
-releases 1.0 and 1.1 (``make signoff-releases-1``); no file that their builds read has changed
-since R19 but the Makefile's target names.
+Releases 1.0 and 1.1 still rebuild as released. On a clean checkout of commit 9247bb0, ``make
+gds`` rebuilt release 1.0's GDS in 6 minutes and ``make eco-gds`` release 1.1's, and each equals
+the checksum in its committed manifest (``7ca26319...`` and ``8ba462dc...``). No file that their
+builds read has changed since R19 but the Makefile, whose old ``signoff`` target is now
+``signoff-releases-1`` with the same recipe. Their sign-off was not run again. The kit's extra DRC
+rules (``make drc-extra``) were not run on release 2.0.
