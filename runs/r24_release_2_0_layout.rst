@@ -121,3 +121,8 @@ Open
   cured nothing there and raised the skew to 0.285 ns in a trial of this session, so that
   change was not kept.
 - The power goal stays open with R23's figure.
+- After R26, one more trial gave the gate copies and SRAM clock buffers that lie over 250 um from
+  their node taps of their own among them, fed straight from the node (22 taps). The slew moved to
+  those taps' inputs at the end of the same long wires (0.371 ns at the slow corner), the
+  insertion rose to 3.193 ns and the hold cells to 1,139, so the change was not kept. The long
+  wires need repeaters, and the far gates then come later still.
