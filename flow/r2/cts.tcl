@@ -149,11 +149,15 @@ set pin [$sample_mux findITerm A1]
 $pin disconnect
 $pin connect $sample_feed
 
-# Test feed of the SPI clock mux, from the trunk buffer nearest to it
+# Test feed of the SPI clock mux, from the trunk buffer nearest to it at most two levels down the bisection
+# The SPI registers' own lean tree below the mux is as deep as a tap's, so a feed from the taps' level came 0.27 ns
+# after the core registers and one from three levels down 0.17 ns; one from two levels down comes within 0.05 ns,
+# and a feed that comes early is padded later.
 set spi_mux [$block findInst u_spi_clock_mux.u_cell]
 lassign [pin_point [$spi_mux findITerm A1]] mux_x mux_y
 set nearest ""
 foreach net $trunk_nets {
+    if {[regexp {^core_tree([01]*)_} [$net getName] -> path] && [string length $path] > 2} continue
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         lassign [pin_point $iterm] x y
@@ -286,9 +290,14 @@ set_dont_touch $fixed_nets
 set_dont_touch $data_delays
 
 # Build the taps' trees
-# The trees behind the clock gates and inverters come first, so that each tap's tree is balanced against the
-# time behind its gates. Leaves take at most eight pins, the kit's fanout limit, on buf_4, sized to a slew of
-# about 0.2 ns at the slow corner, which keeps the typical corner near 0.14 ns.
+# The tree builder builds the trees behind the clock gates and inverters: they toggle only while their gates are
+# open, and the builder balances each of them. Its leaves take at most eight pins, the kit's fanout limit, on
+# buf_4, sized to a slew of about 0.2 ns at the slow corner, which keeps the typical corner near 0.14 ns. The free
+# taps, which toggle every cycle, get lean trees instead (flow/r2/clock.tcl): the builder balanced each of them
+# with inner buffers that took 3.6 mW in R26. Leaves span at most 150 um of wire and levels above them 400 um;
+# a buf_2 leaf drives eight registers and 40 fF with an edge of 0.13 ns at the slow corner, and the levels above
+# are buf_4 at least, since buf_2 there came 0.45 ns later in a trial. The sample domain's taps feed their far
+# top nodes over repeaters.
 set spi_root [[$spi_mux findITerm X] getNet]
 set tree_roots [concat [lmap {point net} $core_taps { expr {[string match *_gates_*_clk [$net getName]] ? [continue] : $net} }] \
                     [list $west_tap $east_tap $spi_root]]
@@ -297,7 +306,17 @@ set_wire_rc -clock -layer Metal4
 set tree_options {-buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_size 8
                   -sink_clustering_buffer sg13g2_buf_4 -max_sink_slew 0.25 -max_skew 0.1 -apply_ndr none}
 clock_tree_synthesis -clk_nets [lmap net [nets_behind [concat $tree_roots $gate_taps]] { $net getName }] {*}$tree_options
-clock_tree_synthesis -clk_nets [lmap net $tree_roots { $net getName }] {*}$tree_options
+set lean_settings {
+    leaf_wire 150.0 inner_wire 400.0 sizes {40 sg13g2_buf_2 80 sg13g2_buf_4 160 sg13g2_buf_8 1e9 sg13g2_buf_16}
+    inner_sizes {80 sg13g2_buf_4 160 sg13g2_buf_8 1e9 sg13g2_buf_16}
+    inputs {sg13g2_buf_2 2.6 sg13g2_buf_4 3.7 sg13g2_buf_8 8.5 sg13g2_buf_16 17.0} sink 2.94 wire 0.16 region sink_region
+}
+set lean_cells 0
+foreach net $tree_roots {
+    dict set lean_settings feed_far [expr {$net in [list $west_tap $east_tap] ? 1 : 0}]
+    incr lean_cells [lean_tree $net [$net getName] $lean_settings]
+}
+puts "cts: lean trees below [llength $tree_roots] taps, $lean_cells buffers"
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 unset_dont_touch $fixed_nets
@@ -308,6 +327,9 @@ puts "cts: tree builder cells $masters"
 # Even out the taps and the clock gates on the placement's wires
 set refresh {estimate_parasitics -placement}
 set_wire_values_r2
+# Size the taps, the gates' taps and the lean trees to 0.2 ns at their loads at the slow corner, which leaves room
+# under the constraints' 0.3 ns for the routes
+size_clock_buffers {(_tap|_tap_east|_tap_west|_gates_[0-9]+|_l[0-9]+_[0-9]+)$} 0.2 $refresh
 estimate_parasitics -placement
 set branches {}
 foreach {point net} $core_taps {

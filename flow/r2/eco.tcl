@@ -92,6 +92,12 @@ remove_fillers
 set area_before [cell_area]
 global_route -start_incremental
 
+# Size up clock buffers on the extracted wires
+# Routes round the macros came longer than the placement's estimate, and the sample domain's east tap drove its
+# tree with 0.53 ns of slew at the slow corner. Buffers whose loads see over 0.2 ns take the next size, which left
+# two pins at 0.32 and 0.38 ns after the fill when the limit was 0.25 ns.
+size_clock_buffers {(^clkbuf_.*|_tap|_tap_east|_tap_west|_gates_[0-9]+|_l[0-9]+_[0-9]+)$} 0.2 {}
+
 # Balance the clock taps again on the extracted wires
 # The trees were balanced on the placement's estimates, and routing moves each tap by a different amount. New pad
 # buffers stand beside their taps, so their short nets go unannotated until the next extraction. The test feeds
