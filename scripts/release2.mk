@@ -127,6 +127,20 @@ $(R2_REPORTS)/hold_classes_%.txt: $(R2_FINAL_SPEF) scripts/hold_classes.tcl
 r2-clock-report: $(R2_CLOCK_RUNS) $(R2_REPORTS)/hold_classes_capture.txt
 	@grep -h "^clock_targets:" $(R2_CLOCK_RUNS)
 	@cat $(R2_REPORTS)/hold_classes_capture.txt
+# Power estimate of the tree stage and the routed layout, on the workload activity of the last sign-off run
+R2_ACTIVITY := build/signoff/helmsman_r2/activity/activity.tcl
+r2-power-estimate: $(R2_FINAL_SPEF)
+	@mkdir -p $(R2_REPORTS)
+	POWER_LAYOUT=$(R2_CTS_DB) POWER_ACTIVITY=$(R2_ACTIVITY) POWER_OUTPUT=$(R2_REPORTS)/power_estimate_cts.txt \
+	    $(PNR_TOOL) -exit -no_splash -threads 4 scripts/power_estimate.tcl > $(R2_REPORTS)/power_estimate_cts.log 2>&1 || \
+	    { tail -5 $(R2_REPORTS)/power_estimate_cts.log; exit 1; }
+	POWER_LAYOUT=$(R2)/eco/helmsman_chip.odb POWER_SPEF=$(R2)/eco/helmsman_chip.spef POWER_ACTIVITY=$(R2_ACTIVITY) \
+	    POWER_OUTPUT=$(R2_REPORTS)/power_estimate_eco.txt \
+	    $(PNR_TOOL) -exit -no_splash -threads 4 scripts/power_estimate.tcl > $(R2_REPORTS)/power_estimate_eco.log 2>&1 || \
+	    { tail -5 $(R2_REPORTS)/power_estimate_eco.log; exit 1; }
+	@cat $(R2_REPORTS)/power_estimate_cts.txt $(R2_REPORTS)/power_estimate_eco.txt
+.PHONY: r2-power-estimate
+
 r2-layout: $(R2_FINAL_DB) $(R2_FINAL_SPEF) $(R2_FINAL)/helmsman_chip.png
 .PHONY: r2-clock-report r2-layout
 
