@@ -219,7 +219,13 @@ proc lean_tree {net prefix settings} {
     set feeds {}
     set sinks [clock_sinks $net]
     if {[llength $sinks] <= 1} { return 0 }
+
+    # Keep a few inverters and gates on the net itself, since the trees behind them are as deep as a lean tree
+    set direct [lmap iterm $sinks { expr {[string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm} }]
+    if {[llength $direct] > 4} { set direct {} }
+    set sinks [lmap iterm $sinks { expr {$iterm in $direct ? [continue] : $iterm} }]
     set points [lmap iterm $sinks { list {*}[pin_point $iterm] $iterm $sink }]
+    if {[llength $points] <= 1} { return 0 }
     set level 0
     set made 0
     while {1} {
@@ -254,7 +260,7 @@ proc lean_tree {net prefix settings} {
         }
         set points $next
         incr level
-        if {[llength $points] <= 8} {
+        if {[llength $points] + [llength $direct] <= 8 || [llength $points] == 1} {
             # Where feed_far is set, a top node far from the net's driver is fed over buf_8 repeaters at most
             # 350 um apart. The sample domain's taps take it: their registers spread up to 1.6 mm from the tap.
             # The core taps do not: a feed into a macro channel came 0.34 ns after the rest of its tap in a trial.
