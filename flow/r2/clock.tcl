@@ -196,14 +196,12 @@ proc lean_centroid {points} {
 }
 
 # Group points {x y pin capacitance} into {centroid wire pins capacitance} groups of at most size pins whose wire
-# from their centroid stays within max_wire um. Three or fewer stay together within twice that wire, since a
-# lone register near the rest would otherwise get a chain of buffers that drive one pin each and reach it 0.3 ns
-# before the others; farther apart, two DAC registers on one leaf saw 182 ps of slew at the typical corner.
+# from their centroid stays within max_wire um; three or fewer stay together, since a lone register far from the
+# rest would otherwise get a chain of buffers that drive one pin each and reach it 0.3 ns before the others
 proc lean_groups {points size max_wire} {
     set centre [lean_centroid $points]
     set wire [lean_wire [concat [list $centre] $points]]
-    if {[llength $points] == 1 || ([llength $points] <= 3 && $wire <= 2.0 * $max_wire) ||
-        ([llength $points] <= $size && $wire <= $max_wire)} {
+    if {[llength $points] <= 3 || ([llength $points] <= $size && $wire <= $max_wire)} {
         return [list [list $centre $wire [lmap p $points { lindex $p 2 }] [tcl::mathop::+ {*}[lmap p $points { lindex $p 3 }]]]]
     }
     lassign [split_sinks $points] low high
