@@ -395,7 +395,7 @@ on release 2.0's configuration (``helmsman_r2``). A row stays open until the clo
      - Clock report (``make r2-clock-report``, ``scripts/clock_targets.tcl``) in ``func``,
        ``shift`` and ``capture``, with the pad buffers in the head counted, and sign-off hold in
        ``capture`` at the fast corner
-     - open: 3.018 ns at the latest register (R24); the sample domain meets the core within 0.02 ns with no pad buffer in the head, and capture hold passes at +0.088 ns (R25)
+     - open: 3.050 ns at the latest register (R27, 3.018 ns in R24); the sample domain meets the core within 0.08 ns with no pad buffer in the head, and capture hold passes at +0.094 ns (R27)
    * - R2-2
      - ``func`` holds ``scan_en`` low and drops hold on the crossings, so a hold cell on a scan
        hop or a capture crossing looks idle in that mode. Setup repair with buffer removal in
@@ -428,7 +428,7 @@ on release 2.0's configuration (``helmsman_r2``). A row stays open until the clo
      - Sign-off's clocks check, and the project's slew check in every mode at the slow and fast
        corners (``scripts/check_clock_slew.tcl`` in ``make r2-checks``) with the clock report
        (``scripts/clock_targets.tcl``)
-     - open: sign-off's clocks check passes (R26), but nine clock pins exceed 0.3 ns at the slow corner, worst 0.431 ns (R25)
+     - open: the project's slew check passes in every mode at both corners, worst 0.295 ns at the slow corner, but sign-off's clocks check finds one DAC launch register at 181.66 ps at the typical corner against 150 ps (R27)
    * - R2-5
      - A correlation bar of 2% of the period (0.146 ns in ``func``, 0.80 ns in ``shift`` and
        ``capture``) is wider than the 0.11 ns error that it is meant to remove. Downsizing to a

@@ -10,8 +10,9 @@ the netlist against which release 1.1's ECO was proved, and its bench is release
 changes, so the function is release 1.1's, and only the order of the scan chains differs (see
 Layout changes). The layout is new and every layer of the GDS changes, so release 2.0 needs a full
 mask set. The measured figures are in the README, section Release 2.0, and in the run records.
-Release 2.0 draws more power at the workload than release 1.1 and misses its power goal, so it
-is not yet a release to tape out, and release 1.1 stays the one to build.
+Release 2.0 now draws less power at the workload than release 1.1 (37.94 against 39.05 mW),
+but it misses its power goal and its insertion target, and the whole sign-off has not run on its
+latest layout, so it is not yet a release to tape out, and release 1.1 stays the one to build.
 
 What stays
 ~~~~~~~~~~
@@ -35,12 +36,15 @@ of the repairs. The flow of release 2.0 is in ``flow/r2/``, and ``scripts/releas
   most 350 um apart on Metal4 and Metal5 with double width and spacing, reaches the top node of
   a bisection tree. The tree splits the clock pins into 32 taps, and each node stands midway
   between its two children, so every tap is the same wire length and number of repeaters from
-  the top node. Each tap drives its registers through a tree of ``buf_4`` leaves with at most
-  eight pins each.
+  the top node. Each tap drives its registers through a lean tree: ``buf_2`` leaves of at most
+  eight registers, grouped by place and floorplan region, and levels of ``buf_4`` or larger
+  above them, each sized to its load. Clock buffers whose loads see slow edges on the routed
+  wires are sized up, or their far loads get a buffer of their own.
 - Clock gates, clock inverters and the SRAMs' clock pins hang from taps of their own two levels
   above the leaves. The macros then take their clock before the registers that feed them, which
   needs fewer hold cells at the SRAM inputs and leaves more time for the read paths. Taps and
-  gates are padded to within 0.08 ns of the latest.
+  gates are padded to within 0.08 ns of the latest, taps with ``buf_1`` in front of them and
+  gates with ``buf_4`` behind them, where the pads toggle only while the gate is open.
 - The sample clock mux moves from the ``adc_clk`` pad to the keep-out's northeast corner, on the
   shortest way from the core's root buffer to the DAC pads, and ``adc_clk`` reaches it over a
   trunk of its own. The sample trunk runs straight across to the DAC pads instead of round the

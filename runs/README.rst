@@ -279,3 +279,13 @@ paths, the cause and the fix.
      - 0
      - as R25
      - r26_closing.rst
+   * - R27
+     - 9594d29
+     - release 2.0's tree rebuilt for power, to GDS, own reports, sign-off figure checks with ``--record``
+     - +0.408 (sign-off)
+     - 0
+     - +0.094 (sign-off, fast)
+     - 0
+     - 0 router violations
+     - 1.207 mm2 of cells, 37.94 mW
+     - r27_lean_clock_tree.rst
