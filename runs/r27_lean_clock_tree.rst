@@ -81,11 +81,11 @@ insertion delay. R26's form reads 15.36 mW of tree and 42.90 mW in all at this s
    * - As above, own trees of ``buf_4`` below the free taps
      - 11.81
      - 39.36
-     - the builder's balancing cells gone; two taps 0.4 ns late
+     - the builder's balancing cells gone; two taps in the macro column come last
    * - As above, inner levels ``buf_8``
      - 12.47
      - 40.04
-     - heavier, not faster
+     - those two taps no longer last, for 0.66 mW more
    * - As above, ``buf_2`` leaves
      - 10.49
      - 37.88
@@ -97,11 +97,11 @@ insertion delay. R26's form reads 15.36 mW of tree and 42.90 mW in all at this s
    * - ``buf_2`` leaves, sized to load, leaves within 100 um of wire
      - 10.94
      - 38.36
-     - a tap in the macro column drove 190 fF through ``buf_4``
+     - a tap in the macro column drove 185 fF through ``buf_4``
    * - As above, grouped by floorplan region
      - 10.74
      - 38.18
-     - the column's channels open only to the west
+     - the column's channels open only to the west; latest register 0.27 ns earlier
    * - As above, leaves within 150 um
      - 10.40
      - 37.81
