@@ -11,8 +11,8 @@ changes, so the function is release 1.1's, and only the order of the scan chains
 Layout changes). The layout is new and every layer of the GDS changes, so release 2.0 needs a full
 mask set. The measured figures are in the README, section Release 2.0, and in the run records.
 Release 2.0 now draws less power at the workload than release 1.1 (37.94 against 39.05 mW),
-but it misses its power goal and its insertion target, and the whole sign-off has not run on its
-latest layout, so it is not yet a release to tape out, and release 1.1 stays the one to build.
+but it misses its power goal, its insertion target and sign-off's clock slew at one register
+(R28), so it is not yet a release to tape out, and release 1.1 stays the one to build.
 
 What stays
 ~~~~~~~~~~

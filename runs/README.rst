@@ -289,3 +289,13 @@ paths, the cause and the fix.
      - 0 router violations
      - 1.207 mm2 of cells, 37.94 mW
      - r27_lean_clock_tree.rst
+   * - R28
+     - 1eb545f
+     - release 2.0, closing sign-off from a clean checkout: SIGNOFF OPEN (clocks, electrical, goals)
+     - +0.408 (sign-off)
+     - 0
+     - +0.094 (sign-off, fast)
+     - 0
+     - 0
+     - as R27, 37.94 mW, IR 0.24%
+     - r28_closing.rst

@@ -1,0 +1,69 @@
+R28: release 2.0's closing sign-off on the rebuilt tree
+=======================================================
+
+This run was ``make signoff`` on a clean checkout of commit 1eb545f on 8 threads. It rebuilt
+release 2.0 to the merged GDS with the tree of R27, wrote the hand-off views and ran the whole
+sign-off command on ``signoff/helmsman_r2.toml`` (57 minutes for the command), then the
+project's checks.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      5 of 5 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  grid         11 of 11 items passed
+    PASS  crossings    20 of 20 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   29 of 37 items passed
+    PASS  corners      18 of 18 items passed
+    PASS  slack        75 of 75 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        5 of 5 items passed
+    PASS  exceptions   3 of 3 items passed
+    OPEN  clocks       19 of 23 items passed
+    PASS  sdc          40 of 40 items passed
+    PASS  constrained  33 of 33 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          26 of 26 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        5 of 6 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed
+    SIGNOFF OPEN helmsman_r2 (not signed off): 27 passed; open: clocks, electrical, goals; not applicable: lock, frozen, levels, faults
+
+Every check passed but three, whose items stand in ``signoff/pending``:
+
+- The power goal: 37.943 mW against 35.1 mW.
+- The clocks check: one DAC launch register's clock pin at 181.66 ps at the typical corner in
+  every mode, against 150 ps.
+- The electrical check: the bond pads' slew, the ``tool:`` row of every release.
+
+The committed hand-off files equal the rebuilt ones (rebuilt, 5 of 5), and every recorded
+figure repeats (record, 17 of 17), so the layout is R27's. DRC and LVS on the merged GDS, the
+antennas, IR drop (0.24%, 2.8 mV at the workload), the gate-level runs (24 of 24), mutants and
+coverage passed on it, none of which had run on the rebuilt tree before. The lock check was not applicable only because the
+clean checkout had no lock folder beside it.
+
+Project checks
+--------------
+
+After the command, make ran the project's checks. Scan shift passed through every chain of the
+routed netlist (2,583, 2,583, 2,583 and 2,582 cycles), no control output was unknown after reset
+on the RTL and the netlist, the spares (1.65%, 80 groups) and the decap share (93.8%) passed, and
+TopMetal2 kept its spacing. The stricter antenna deck, the clock and data slew check, the
+floorplan check and the steps after them (the checks' failure cases, the proofs, the IR report,
+BIST on the routed netlist, the fill timing, the clock and correlation reports, the regression
+and the window run) were still running when this record was written.
