@@ -60,10 +60,20 @@ clean checkout had no lock folder beside it.
 Project checks
 --------------
 
-After the command, make ran the project's checks. Scan shift passed through every chain of the
-routed netlist (2,583, 2,583, 2,583 and 2,582 cycles), no control output was unknown after reset
-on the RTL and the netlist, the spares (1.65%, 80 groups) and the decap share (93.8%) passed, and
-TopMetal2 kept its spacing. The stricter antenna deck, the clock and data slew check, the
-floorplan check and the steps after them (the checks' failure cases, the proofs, the IR report,
-BIST on the routed netlist, the fill timing, the clock and correlation reports, the regression
-and the window run) were still running when this record was written.
+After the command, make ran the project's checks (``make r2-checks``), and all passed on the
+routed layout:
+
+- Scan shift through every chain of the routed netlist (2,583, 2,583, 2,583 and 2,582 cycles).
+- No control output unknown after reset, on the RTL and on the netlist.
+- Spares (1.65%, 80 groups) and the decap share (93.8%).
+- TopMetal2 spacing, the stricter antenna deck (no marker, 40 minutes) and the floorplan on the
+  routed layout (16 of 16).
+- Clock and data slew in every mode at both corners: worst clock pin 0.295 ns at the slow corner.
+
+Each check's failure case failed as it should (``make r2-test-checks``), and the synthesized
+netlist's proof against the RTL passed. The direct proof of the routed netlist against the RTL
+then ended undecided (eqcheck exit 2, no relation found for the three lockup latches and the
+clock gate copies), as in R25 and as ``r2_routed_proof`` in ``signoff/pending`` says, and make
+stopped there with exit status 2 after 123 minutes. The IR report, BIST on the routed netlist,
+the fill timing, the clock and correlation reports, the regression and the window run did not
+run in this make.
