@@ -74,6 +74,33 @@ Each check's failure case failed as it should (``make r2-test-checks``), and the
 netlist's proof against the RTL passed. The direct proof of the routed netlist against the RTL
 then ended undecided (eqcheck exit 2, no relation found for the three lockup latches and the
 clock gate copies), as in R25 and as ``r2_routed_proof`` in ``signoff/pending`` says, and make
-stopped there with exit status 2 after 123 minutes. The IR report, BIST on the routed netlist,
-the fill timing, the clock and correlation reports, the regression and the window run did not
-run in this make.
+stopped there with exit status 2 after 123 minutes.
+
+The remaining steps then ran with ``make -k`` on the same checkout and layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - IR report at 1.00 and 1.25 times the workload
+     - 0.247% and 0.309% on ``VDD``, 0.212% and 0.265% on ``VSS``; its failure case at 12 times
+       fails as it should
+   * - BIST on the routed netlist, slow-corner delays
+     - passed (bench passed, 1,827 timing-check messages, all at synchronizers and crossings as
+       in R19); its failure case with slower SRAM reads fails as it should
+   * - Timing with the fill in the parasitics, every mode, both corners
+     - worst +0.074 ns (hold, fast); setup in ``func`` at the slow corner +0.173 ns, 0.101 ns
+       below the timing without fill
+   * - Flow against sign-off, 100 worst paths, every mode, both corners
+     - 0.0000 ns in setup and hold
+   * - Seeded regression, seeds 1 to 20, releases 1.0 and 1.1
+     - 240 of 240 runs passed for each; its failure cases fail as they should
+   * - Window run, releases 1.0 and 1.1
+     - passed for each; its failure case fails as it should
+   * - Clock report, slow, func, shift and capture
+     - insertion from the core root 3.050 ns at most, 2.898 ns mean; core skew 0.249 ns, as in
+       R27
+
+Every step of ``make signoff`` but the routed netlist's direct proof has therefore passed on this
+layout, and the sign-off command's open items are the three above.
