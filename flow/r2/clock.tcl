@@ -316,7 +316,11 @@ proc even_branches {branches refresh {window 0.0}} {
             incr total $count
         }
         puts [format "clock: %d branches, latest %.3f ns, %d pad buffers in pass %d" [expr {[llength $branches] / 2}] $latest $total $pass]
-        if {![llength $padded]} break
+        # The first pass rounds down, so it can pad nothing where a later pass would
+        if {![llength $padded]} {
+            if {$pass > 0} break
+            continue
+        }
         eval $refresh
         set gains {}
         foreach {net before count kind} $padded { dict lappend gains $kind [expr {([mean_latency $net] - $before) / $count}] }
