@@ -213,11 +213,13 @@ r2-equivalence-final: $(R2)/equivalence_final/passed
 .PHONY: r2-equivalence-final
 
 # Sign-off of release 2.0 from a clean checkout: layout to GDS, hand-off views, the sign-off command, then the
-# project's checks and reports with their failure cases, and the bench runs that release 1.1's RTL and bench share
+# project's checks and reports with their failure cases, and the bench runs that release 1.1's RTL and bench share.
+# Each of these runs even where one before it failed, and make fails at the end if any did. The routed netlist's
+# direct proof against the RTL comes last, since it ends undecided (signoff/pending, r2_routed_proof).
 r2-signoff: r2-layout
 	$(MAKE) r2-handoff
 	$(SIGNOFF) run signoff/helmsman_r2.toml --out build/signoff/helmsman_r2 -j 8 $(SIGNOFF_ARGS) | tee build/signoff_r2_run.log
 	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/signoff_r2_run.log
-	$(MAKE) r2-checks r2-test-checks r2-equivalence-synth r2-equivalence-final r2-ir-report r2-bist-timed r2-fill-rc-report r2-clock-report r2-correlation \
-	    regression test-regression bench-window test-bench-window
+	$(MAKE) -k r2-checks r2-test-checks r2-equivalence-synth r2-ir-report r2-bist-timed r2-fill-rc-report r2-clock-report r2-correlation \
+	    regression test-regression bench-window test-bench-window r2-equivalence-final
 .PHONY: r2-handoff r2-handoff-docs r2-checks r2-test-checks r2-ir-report r2-bist-timed r2-fill-rc-report r2-equivalence-synth r2-signoff
