@@ -299,3 +299,13 @@ paths, the cause and the fix.
      - 0
      - as R27, 37.94 mW, IR 0.24%
      - r28_closing.rst
+   * - R29
+     - c0cad1a
+     - release 2.0's clock slew and insertion mended in the ECO stage, to GDS, own reports, sign-off figure checks with ``--record``
+     - +0.385 (sign-off)
+     - 0
+     - +0.087 (sign-off, fast)
+     - 0
+     - 0 router violations
+     - 1.209 mm2 of cells, 37.90 mW
+     - r29_clock_eco.rst
