@@ -127,6 +127,16 @@ $(R2_REPORTS)/hold_classes_%.txt: $(R2_FINAL_SPEF) scripts/hold_classes.tcl
 r2-clock-report: $(R2_CLOCK_RUNS) $(R2_REPORTS)/hold_classes_capture.txt
 	@grep -h "^clock_targets:" $(R2_CLOCK_RUNS)
 	@cat $(R2_REPORTS)/hold_classes_capture.txt
+# Sign-off DRC of the merged GDS with the kit's extra rules
+R2_DRC_EXTRA := build/drc_extra_r2
+r2-drc-extra: $(R2_FINAL_DB)
+	@mkdir -p $(R2_DRC_EXTRA)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/helmsman_r2.toml > $(R2_DRC_EXTRA)/helmsman_r2.toml
+	@grep -q "^extra_rules = true$$" $(R2_DRC_EXTRA)/helmsman_r2.toml || { echo "FAIL r2-drc-extra: no extra_rules line to set"; exit 1; }
+	$(SIGNOFF) run $(R2_DRC_EXTRA)/helmsman_r2.toml --only drc --out $(R2_DRC_EXTRA)/run -j 8 | tee $(R2_DRC_EXTRA)/run.log
+	@grep -q "^PASS  drc" $(R2_DRC_EXTRA)/run.log
+.PHONY: r2-drc-extra
+
 # Power estimate of the tree stage and the routed layout, on the workload activity of the last sign-off run
 R2_ACTIVITY := build/signoff/helmsman_r2/activity/activity.tcl
 r2-power-estimate: $(R2_FINAL_SPEF)
