@@ -395,7 +395,7 @@ on release 2.0's configuration (``helmsman_r2``). A row stays open until the clo
      - Clock report (``make r2-clock-report``, ``scripts/clock_targets.tcl``) in ``func``,
        ``shift`` and ``capture``, with the pad buffers in the head counted, and sign-off hold in
        ``capture`` at the fast corner
-     - open: 3.050 ns at the latest register (R27, 3.018 ns in R24); the sample domain meets the core within 0.08 ns with no pad buffer in the head, and capture hold passes at +0.094 ns (R27)
+     - shown (R29, R30): 2.986 ns at the latest register in ``func``, ``shift`` and ``capture`` with no pad buffer in the head; the sample domain under test ends at 2.948 ns, 0.147 ns before the core's mean, and capture hold passes at +0.087 ns
    * - R2-2
      - ``func`` holds ``scan_en`` low and drops hold on the crossings, so a hold cell on a scan
        hop or a capture crossing looks idle in that mode. Setup repair with buffer removal in
@@ -416,7 +416,7 @@ on release 2.0's configuration (``helmsman_r2``). A row stays open until the clo
      - The target is at most 2,000 hold cells, with the cells counted by class on release 1.1
        and on release 2.0.
      - Class table of R22 and of the closing run (``scripts/hold_classes.tcl``)
-     - shown (879 hold cells, R24)
+     - shown (1,209 hold cells in R29 and R30, 879 in R24)
    * - R2-4
      - A bound of 0.25 ns on clock pins at the slow corner fails sign-off's 150 ps at the typical
        corner, because edges are about 1.54 times slower at slow. Release 1.1's worst clock pin at
@@ -428,7 +428,7 @@ on release 2.0's configuration (``helmsman_r2``). A row stays open until the clo
      - Sign-off's clocks check, and the project's slew check in every mode at the slow and fast
        corners (``scripts/check_clock_slew.tcl`` in ``make r2-checks``) with the clock report
        (``scripts/clock_targets.tcl``)
-     - open: the project's slew check passes in every mode at both corners, worst 0.295 ns at the slow corner, but sign-off's clocks check finds one DAC launch register at 181.66 ps at the typical corner against 150 ps (R27)
+     - shown (R29, R30): sign-off's clocks check passes 23 of 23, and the project's slew check passes in every mode at both corners, worst 0.289 ns at the slow corner; R27 had one DAC launch register at 181.66 ps at the typical corner
    * - R2-5
      - A correlation bar of 2% of the period (0.146 ns in ``func``, 0.80 ns in ``shift`` and
        ``capture``) is wider than the 0.11 ns error that it is meant to remove. Downsizing to a
@@ -442,4 +442,4 @@ on release 2.0's configuration (``helmsman_r2``). A row stays open until the clo
        the timing with the fill in the parasitics is measured in every mode at both corners.
      - Correlation table (``scripts/correlation.tcl``, R22 for release 1.1 and the closing run for
        release 2.0) and ``make r2-fill-rc-report`` in every mode at both corners
-     - shown (0.000 ns in every mode at both corners on release 2.0's final layout, and the fill's load leaves +0.065 ns, R25)
+     - shown (0.000 ns in every mode at both corners on release 2.0's final layout, and the fill's load leaves +0.071 ns, R30; +0.065 ns in R25)

@@ -237,9 +237,9 @@ reset sequence, the self-test and the register bring-up above apply as written.
 
 Every layer of the layout is new, so take all of release 2.0's views and none of release 1.1's.
 ``make r2-handoff`` writes them to ``build/handoff_r2/``: the GDS, the netlists, the SPEF, the
-constraints, the abstract and the timing models. At the workload release 2.0's latest layout draws
-37.94 mW at the typical corner (R27), less than release 1.1's 39.05 mW. Its static drop is
-0.24% on ``VDD`` (R28). It is not signed off, and the README lists what is open. The scan chains are stitched in a new order, so the ATPG patterns must be generated again
+constraints, the abstract and the timing models. At the workload release 2.0 draws 37.90 mW at
+the typical corner (R29), less than release 1.1's 39.05 mW, and its static drop is 0.24% on
+``VDD`` (R30). It is not signed off, and the README lists what is open. The scan chains are stitched in a new order, so the ATPG patterns must be generated again
 from ``doc/handoff/r2/scan_chains.txt``. The pad list and ``keepout.txt`` stay those in
 ``doc/handoff/``.
 

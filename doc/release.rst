@@ -10,9 +10,9 @@ the netlist against which release 1.1's ECO was proved, and its bench is release
 changes, so the function is release 1.1's, and only the order of the scan chains differs (see
 Layout changes). The layout is new and every layer of the GDS changes, so release 2.0 needs a full
 mask set. The measured figures are in the README, section Release 2.0, and in the run records.
-Release 2.0 now draws less power at the workload than release 1.1 (37.94 against 39.05 mW),
-but it misses its power goal, its insertion target and sign-off's clock slew at one register
-(R28), so it is not yet a release to tape out, and release 1.1 stays the one to build.
+Release 2.0 is the current release. It draws less power at the workload than release 1.1
+(37.90 against 39.05 mW) and meets every other target, but it misses its power goal of 35.1 mW
+and is not signed off (R30).
 
 What stays
 ~~~~~~~~~~
@@ -44,7 +44,9 @@ of the repairs. The flow of release 2.0 is in ``flow/r2/``, and ``scripts/releas
   above the leaves. The macros then take their clock before the registers that feed them, which
   needs fewer hold cells at the SRAM inputs and leaves more time for the read paths. Taps and
   gates are padded to within 0.08 ns of the latest, taps with ``buf_1`` in front of them and
-  gates with ``buf_4`` behind them, where the pads toggle only while the gate is open.
+  gates with ``buf_4`` behind them, where the pads toggle only while the gate is open. On the
+  routed layout a branch whose latest register would pass the insertion target loses a pad, and
+  a register that its leaf left far away moves onto a leaf beside it (R29).
 - The sample clock mux moves from the ``adc_clk`` pad to the keep-out's northeast corner, on the
   shortest way from the core's root buffer to the DAC pads, and ``adc_clk`` reaches it over a
   trunk of its own. The sample trunk runs straight across to the DAC pads instead of round the

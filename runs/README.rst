@@ -309,3 +309,13 @@ paths, the cause and the fix.
      - 0 router violations
      - 1.209 mm2 of cells, 37.90 mW
      - r29_clock_eco.rst
+   * - R30
+     - dc17345
+     - release 2.0, closing sign-off from a clean checkout: SIGNOFF OPEN (electrical, goals)
+     - +0.385 (sign-off)
+     - 0
+     - +0.087 (sign-off, fast)
+     - 0
+     - 0
+     - as R29, 37.90 mW, IR 0.24%
+     - r30_closing.rst
