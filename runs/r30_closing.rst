@@ -141,8 +141,11 @@ Before and after
 Not run
 -------
 
-- ``make signoff-releases-1``. Releases 1.0 and 1.1 were not rebuilt. ``git diff 266dd66`` on the
-  files that their builds read shows only the Makefile, whose changes add release 2.0's targets,
-  and ``signoff/pending``, whose three bond-pad rows now note the retry of R29.
+- ``make signoff-releases-1``. ``git diff 266dd66`` on the files that the builds of releases 1.0
+  and 1.1 read shows only the Makefile, whose changes add release 2.0's targets, and
+  ``signoff/pending``, whose three bond-pad rows now note the retry of R29. Their GDS was
+  rebuilt instead on a clean checkout of commit 6de2d99 (``make gds`` and ``make eco-gds`` on 8
+  threads, 8 and 5 minutes), and both equal the checksums in their committed manifests
+  (``7ca26319...`` and ``8ba462dc...``). Their sign-off was not run again.
 - The electrical check of releases 1.0 and 1.1 ran again in R29 with signoff 1.6d on their
   layouts in the main tree, and still judges the 18 output bond pads.
