@@ -32,6 +32,7 @@ module helmsman_core
   logic [SLOT_BITS-1:0] cfg_frame_slots;
   logic cfg_pps_align;
   logic frame_adj_req;
+  logic frame_adj_write;
   logic signed [7:0] frame_adj;
   logic soft_rst_sample;
   logic [63:0] cfg_peer_en;
@@ -157,6 +158,7 @@ module helmsman_core
   // Frame adjustment requests of the register port and the clock filter
   logic adjust_req;
   logic signed [7:0] adjust_value;
+  logic filter_adj_req_gated;
 
   // Memory BIST outputs
   logic bist_running;
@@ -215,9 +217,13 @@ module helmsman_core
 
   // Frame adjustment: a host write wins a tie, and the front end ignores either request while
   // one is pending, so the filter learns here whether its request was taken
-  assign adjust_req = frame_adj_req | filter_adj_req;
+  // The host's strobe comes a cycle after its write is decoded, so the filter's request is cut once, at its source,
+  // in the decode cycle. The time control and the filter then see the same request, and a cut request is decided
+  // again at the filter's next frame.
+  assign filter_adj_req_gated = filter_adj_req & ~frame_adj_write;
+  assign adjust_req = frame_adj_req | filter_adj_req_gated;
   assign adjust_value = frame_adj_req ? frame_adj : filter_adj;
-  assign filter_adj_taken = filter_adj_req && !frame_adj_req && !frame_adj_pending;
+  assign filter_adj_taken = filter_adj_req_gated && !frame_adj_req && !frame_adj_pending;
 
   // Units
   helmsman_frontend u_frontend (
@@ -474,6 +480,7 @@ module helmsman_core
     .cfg_int_len        (cfg_int_len),
     .cfg_frame_slots    (cfg_frame_slots),
     .frame_adj_req      (frame_adj_req),
+    .frame_adj_write    (frame_adj_write),
     .frame_adj          (frame_adj),
     .cfg_peer_en        (cfg_peer_en),
     .cfg_code_freq      (cfg_code_freq),
