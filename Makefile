@@ -23,7 +23,7 @@ PDN_DB := $(FLOW)/pdn/helmsman_chip.odb
 PLACE_DB := $(FLOW)/place/helmsman_chip.odb
 PLACE_DEF := $(FLOW)/place/helmsman_chip.def
 
-.PHONY: signoff-releases-1 all synth unit-sizes floorplan place cts clock-report route eco fill gds layout timing timing-cts early equivalence equivalence-synth test-equivalence-synth check-floorplan test-check-floorplan image clean bench bench-long ci check-model export signoff FORCE
+.PHONY: all synth unit-sizes floorplan place cts clock-report route eco fill gds layout timing timing-cts early equivalence equivalence-synth test-equivalence-synth check-floorplan test-check-floorplan image clean bench bench-long ci check-model export signoff FORCE
 all: place timing check-floorplan
 
 # Refresh a stamp only when the sums of its inputs change
@@ -231,7 +231,7 @@ clean:
 
 # Sign-off command: the bench and design checks on the RTL
 bench:
-	$(SIGNOFF) run signoff/helmsman.toml --only lock,design,bench,mutants --out build/signoff/bench -j 6
+	$(SIGNOFF) run signoff/helmsman_r2.toml --only lock,design,bench,mutants --out build/signoff/bench -j 6
 
 # Long runs beside the sign-off bench, one at a time: frequency pull-in at 20 ms frames
 BENCH_LONG_OUT ?= build/bench_long
@@ -239,10 +239,10 @@ BENCH_LONG_TESTS := +test=pullin
 bench-long:
 	BENCH_OUT=$(BENCH_LONG_OUT) JOBS=1 $(BENCH_LONG_RUN) $(BENCH_LONG_TESTS)
 
-# Continuous integration: bench, flow through placement, equivalence, constraints and floorplan, and a short
-# seeded regression of both releases
-ci: bench check-model place timing equivalence equivalence-synth test-equivalence-synth early check-floorplan test-check-floorplan \
-    eco-bench eco-unit test-eco-unit r2-ci regression-short test-regression
+# Continuous integration: bench, flow through placement, equivalence, constraints and floorplan, the register
+# block's unit test and a short seeded regression
+ci: bench check-model r2-ci r2-equivalence-synth r2-test-equivalence-synth r2-test-check-floorplan eco-unit test-eco-unit \
+    regression-short test-regression
 
 # The reference model checked against itself
 check-model:
@@ -259,33 +259,10 @@ $(FINAL_DB): $(FINAL_GDS) scripts/export_db.tcl flow/setup.tcl
 	$(call run_stage,export,EXPORT_DEF=$(FINAL_DEF) EXPORT_DB=$@ $(VIEW_RUN) scripts/export_db.tcl)
 export: $(FINAL_DB)
 
-# DRC of the final GDS with the kit's extra rules as well, which the sign-off configuration leaves out as at a release
-DRC_EXTRA := build/drc_extra
-.PHONY: drc-extra
-drc-extra: $(FINAL_DB)
-	@mkdir -p $(DRC_EXTRA)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/helmsman.toml > $(DRC_EXTRA)/helmsman.toml
-	@grep -q "^extra_rules = true$$" $(DRC_EXTRA)/helmsman.toml || { echo "FAIL drc-extra: no extra_rules line to set"; exit 1; }
-	$(SIGNOFF) run $(DRC_EXTRA)/helmsman.toml --only drc --out $(DRC_EXTRA)/run -j 8 | tee $(DRC_EXTRA)/run.log
-	@grep -q "^PASS  drc" $(DRC_EXTRA)/run.log
-
-# Whole sign-off of releases 1.0 and 1.1 from a clean checkout: layout to GDS, the hand-off views that the command
-# compares with their committed copies, the sign-off command, then the project's checks and reports with their
-# failure cases. The IR report takes the activity of the command's own workload run. Release 1.1's ECO and its own
-# sign-off follow. The current release's sign-off is r2-signoff, below.
-signoff-releases-1: $(FINAL_DB) layout
-	$(MAKE) handoff spare-report
-	$(SIGNOFF) run signoff/helmsman.toml --out build/signoff/helmsman -j 8 $(SIGNOFF_ARGS) | tee build/signoff_run.log
-	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/signoff_run.log
-	$(MAKE) checks test-checks equivalence-synth test-equivalence-synth ir-report test-handoff bist-timed test-bist-timed \
-	    fill-rc-report regression test-regression bench-window test-bench-window
-	$(MAKE) eco-signoff
-
-# Release 1.1, after the rules of release 1.0 that it names
-include scripts/eco1.mk
+# The register block's unit test, the seeded regression and the current layout
 include scripts/eco1_tests.mk
 include scripts/regression.mk
 include scripts/release2.mk
 
-# Sign-off of the current release, 2.0
+# Sign-off of the current layout
 signoff: r2-signoff

@@ -1,4 +1,4 @@
-# Seeded bench regression of release 1.0 and of release 1.1's patched copy
+# Seeded bench regression
 
 REGRESSION := build/regression
 REGRESSION_JOBS ?= 8
@@ -6,25 +6,16 @@ REGRESSION_SEEDS ?= 1 20
 REGRESSION_SHORT_SEEDS := 1 3
 REGRESSION_CASES := tests/cases/regression
 
-# Each release over the seeds, on a pinned number of jobs
+# Every test over the seeds, on a pinned number of jobs
 regression_env = REGRESSION_RUN="$(REGRESSION_RUN)" REGRESSION_JOBS=$(REGRESSION_JOBS) SEED_FIRST=$(word 1,$(1)) \
     SEED_LAST=$(word 2,$(1)) REGRESSION_OUT=$(REGRESSION)/$(2)-$(word 1,$(1))-$(word 2,$(1))
 
-.PHONY: regression regression-short regression-1.0 regression-1.1 regression-short-1.0 regression-short-1.1 test-regression
-regression: regression-1.0 regression-1.1
-regression-short: regression-short-1.0 regression-short-1.1
+.PHONY: regression regression-short test-regression
+regression:
+	$(call regression_env,$(REGRESSION_SEEDS),2.1) RELEASE=2.1 DESIGN_JSON=design.json scripts/regression.sh
 
-regression-1.0:
-	$(call regression_env,$(REGRESSION_SEEDS),1.0) RELEASE=1.0 DESIGN_JSON=design.json scripts/regression.sh
-
-regression-1.1: $(ECO1_SRC)/applied
-	$(call regression_env,$(REGRESSION_SEEDS),1.1) RELEASE=1.1 DESIGN_JSON=design_eco1.json scripts/regression.sh
-
-regression-short-1.0:
-	$(call regression_env,$(REGRESSION_SHORT_SEEDS),1.0) RELEASE=1.0 DESIGN_JSON=design.json scripts/regression.sh
-
-regression-short-1.1: $(ECO1_SRC)/applied
-	$(call regression_env,$(REGRESSION_SHORT_SEEDS),1.1) RELEASE=1.1 DESIGN_JSON=design_eco1.json scripts/regression.sh
+regression-short:
+	$(call regression_env,$(REGRESSION_SHORT_SEEDS),2.1) RELEASE=2.1 DESIGN_JSON=design.json scripts/regression.sh
 
 # Failure cases of the table: an unlisted failure, a listed run that passed, and a line that does not parse
 test-regression:
@@ -47,9 +38,8 @@ WINDOW_EARLY_LINE := \1!(smp_valid \&\& smp_last_int) \&\&
 WINDOW_FAILURE := check failed: steering of 0.0000 chip applied in frame 240
 
 .PHONY: bench-window test-bench-window
-bench-window: $(ECO1_SRC)/applied
-	env DESIGN_JSON=design.json BENCH_OUT=$(BENCH_WINDOW)/1.0 $(BENCH_WINDOW_RUN) "+test=window +seed=1"
-	env DESIGN_JSON=design_eco1.json BENCH_OUT=$(BENCH_WINDOW)/1.1 $(BENCH_WINDOW_RUN) "+test=window +seed=1"
+bench-window:
+	env DESIGN_JSON=design.json BENCH_OUT=$(BENCH_WINDOW)/run $(BENCH_WINDOW_RUN) "+test=window +seed=1"
 
 # The same run on a copy of the RTL that takes the whole sample out of S at the start of the last slot
 test-bench-window:

@@ -1,11 +1,11 @@
-# Release 2.0: release 1.1's function laid out again on the same outline
+# Release 2.1: the current RTL laid out on release 2.0's flow
 
 R2 := build/r2
 R2_STAMPS := $(R2)/stamps
 R2_FLOW := flow/setup.tcl flow/config.tcl flow/scan.tcl flow/r2/setup.tcl flow/r2/parasitics.tcl flow/r2/clock.tcl flow/r2/scan_order.tcl
 R2_ENV = FLOW_BUILD=$(R2)
 
-# Run a stage of release 2.0 with its log in the release's own folder
+# Run a stage with its log in the release's own folder
 define r2_stage
 	@mkdir -p $(R2)/logs
 	@echo "make: r2 $(1) started"
@@ -13,14 +13,17 @@ define r2_stage
 	  echo "make: r2 $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-# Netlist: release 1.1's patched RTL, synthesized as for the ECO's proof
+# Netlist: the RTL synthesized
 R2_SYNTH := $(R2)/synth/helmsman_chip.v
-$(R2_STAMPS)/synth.sums: $(ECO1_SYNTH) FORCE
+$(R2_STAMPS)/synth.sums: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) FORCE
 	$(stamp)
 $(R2_SYNTH): $(R2_STAMPS)/synth.sums
+	@test -n "$(RTL_FILES)" || { echo "make: $(RTL_LIST) lists no source"; exit 1; }
 	@rm -rf $(R2)/synth && mkdir -p $(R2)/synth
-	cp -r $(ECO1)/synth/stages $(R2)/synth/
-	cp $(ECO1_SYNTH) $@
+	$(call r2_stage,synth,$(SYNTH_RUN) $(R2)/synth $(RTL_LIST) constraints/func.sdc)
+	@grep -E "FLOW-040|PROOF-001" $(R2)/logs/synth.log || true
+r2-synth: $(R2_SYNTH)
+.PHONY: r2-synth
 
 # Floorplan, power grid and global placement, as release 1.0's
 R2_FLOORPLAN_DB := $(R2)/floorplan/helmsman_chip.odb
@@ -163,16 +166,23 @@ r2-early: $(R2_PLACE_DEF)
 	$(SIGNOFF) run signoff/helmsman_r2.toml --early $(R2_PLACE_DEF) --out build/signoff/r2_early
 r2-check-floorplan: $(R2_PLACE_DEF)
 	CHECK_DEF=$(R2_PLACE_DEF) $(VIEW_RUN) scripts/check_floorplan.tcl
-$(R2_STAMPS)/equivalence.sums: $(R2_PLACE_DB) $(ECO1_SRC)/applied $(EQ_FILES) FORCE
+r2-test-check-floorplan: $(R2_PLACE_DEF)
+	@mkdir -p $(R2)/logs $(R2)/tests
+	awk -f tests/cases/turn_macro.awk $(R2_PLACE_DEF) > $(R2)/tests/macro_turned.def
+	@if CHECK_DEF=$(R2)/tests/macro_turned.def $(VIEW_RUN) scripts/check_floorplan.tcl > $(R2)/logs/test_check_floorplan.log 2>&1; then \
+	    echo "make: check_floorplan passed a turned macro"; exit 1; fi
+	@grep -q "FAIL macros" $(R2)/logs/test_check_floorplan.log || { echo "make: check_floorplan failed for another reason"; cat $(R2)/logs/test_check_floorplan.log; exit 1; }
+	@echo "make: check_floorplan refused the turned macro, as it should"
+$(R2_STAMPS)/equivalence.sums: $(R2_PLACE_DB) $(RTL_LIST) $(RTL_FILES) $(EQ_FILES) FORCE
 	$(stamp)
 $(R2)/equivalence/passed: $(R2_STAMPS)/equivalence.sums
 	@rm -f $@
-	$(call r2_stage,equivalence,$(EQ_RUN) $(R2) $(ECO1_SRC)/files.f $(R2)/place/helmsman_chip.v equivalence)
+	$(call r2_stage,equivalence,$(EQ_RUN) $(R2) $(RTL_LIST) $(R2)/place/helmsman_chip.v equivalence)
 	@tail -2 $(R2)/logs/equivalence.log
 	@touch $@
 r2-equivalence: $(R2)/equivalence/passed
 r2-ci: r2-place r2-timing r2-equivalence r2-early r2-check-floorplan
-.PHONY: r2-timing r2-early r2-check-floorplan r2-equivalence r2-ci
+.PHONY: r2-timing r2-early r2-check-floorplan r2-test-check-floorplan r2-equivalence r2-ci
 
 # Hand-off views, the project's checks with their failure cases, and the reports beside sign-off
 R2_HANDOFF := build/handoff_r2
@@ -190,8 +200,8 @@ r2-test-checks: $(R2_FINAL_DB) $(R2_FINAL_SPEF)
 	$(MAKE) --no-print-directory test-checks $(R2_CHECK_VARS)
 r2-ir-report: $(R2_FINAL_DB)
 	$(MAKE) --no-print-directory ir-report test-ir-report $(R2_HANDOFF_VARS) IR_ACTIVITY=build/signoff/helmsman_r2/activity/activity.tcl
-r2-bist-timed: $(R2_FINAL_DB) $(ECO1_SRC)/applied
-	DESIGN_JSON=design_eco1.json $(MAKE) --no-print-directory bist-timed test-bist-timed BIST_BUILD=build/bistwork_r2 \
+r2-bist-timed: $(R2_FINAL_DB)
+	$(MAKE) --no-print-directory bist-timed test-bist-timed BIST_BUILD=build/bistwork_r2 \
 	    BIST_NETLIST=$(R2)/eco/helmsman_chip.v BIST_DEF=$(R2_FINAL_DEF)
 r2-fill-rc-report: r2-handoff
 	$(MAKE) --no-print-directory fill-rc-report $(R2_HANDOFF_VARS) FILL_RC=build/fill_rc_r2
@@ -212,24 +222,45 @@ r2-correlation: $(R2_CORRELATION_RUNS)
 	@grep -h "^correlation:" $(R2_CORRELATION_RUNS)
 .PHONY: r2-correlation
 
-# Proofs against the patched RTL: its synthesis, the netlist that the layout starts from, and the routed netlist
-r2-equivalence-synth: eco-equivalence-synth
-$(R2)/equivalence_final/passed: $(R2_FINAL_DB) $(ECO1_SRC)/applied $(EQ_FILES)
+# Proofs against the RTL: its synthesis in full, which sign-off's own comparison leaves to random simulation at 47
+# points of the tracking multiplier, the netlist that the layout starts from, and the routed netlist
+$(R2_STAMPS)/equivalence_synth.sums: $(R2_SYNTH) $(RTL_LIST) $(RTL_FILES) $(EQ_FILES) FORCE
+	$(stamp)
+$(R2)/equivalence_synth/passed: $(R2_STAMPS)/equivalence_synth.sums
 	@rm -f $@
-	$(call r2_stage,equivalence_final,$(EQ_RUN) $(R2) $(ECO1_SRC)/files.f $(R2)/eco/helmsman_chip.v equivalence_final)
+	$(call r2_stage,equivalence_synth,$(EQ_RUN) $(R2) $(RTL_LIST) $(R2_SYNTH) equivalence_synth)
+	@tail -2 $(R2)/logs/equivalence_synth.log
+	@touch $@
+r2-equivalence-synth: $(R2)/equivalence_synth/passed
+
+# The same proof must find a difference once one AND gate of the netlist is made an OR gate
+# Exit status 1 is a found difference, 2 an undecided proof, which would not count.
+r2-test-equivalence-synth: $(R2_SYNTH)
+	@mkdir -p $(R2)/equivalence_case $(R2)/logs
+	awk '!done && /^  sg13g2_and2_1 / { sub(/sg13g2_and2_1/, "sg13g2_or2_1"); done = 1 } { print }' $(R2_SYNTH) \
+	    > $(R2)/equivalence_case/helmsman_chip.v
+	@! cmp -s $(R2_SYNTH) $(R2)/equivalence_case/helmsman_chip.v || { echo "make: no AND gate to change"; exit 1; }
+	@$(EQ_RUN) $(R2) $(RTL_LIST) $(R2)/equivalence_case/helmsman_chip.v equivalence_case_run > $(R2)/logs/test_equivalence_synth.log 2>&1; \
+	    status=$$?; tail -2 $(R2)/logs/test_equivalence_synth.log; \
+	    test $$status -eq 1 || { echo "make: the changed netlist gave exit status $$status, not a difference"; exit 1; }
+	@echo "make: the equivalence proof found the changed gate, as it should"
+
+$(R2)/equivalence_final/passed: $(R2_FINAL_DB) $(RTL_LIST) $(RTL_FILES) $(EQ_FILES)
+	@rm -f $@
+	$(call r2_stage,equivalence_final,$(EQ_RUN) $(R2) $(RTL_LIST) $(R2)/eco/helmsman_chip.v equivalence_final)
 	@tail -2 $(R2)/logs/equivalence_final.log
 	@touch $@
 r2-equivalence-final: $(R2)/equivalence_final/passed
-.PHONY: r2-equivalence-final
+.PHONY: r2-equivalence-synth r2-test-equivalence-synth r2-equivalence-final
 
-# Sign-off of release 2.0 from a clean checkout: layout to GDS, hand-off views, the sign-off command, then the
-# project's checks and reports with their failure cases, and the bench runs that release 1.1's RTL and bench share.
-# Each of these runs even where one before it failed, and make fails at the end if any did. The routed netlist's
-# direct proof against the RTL comes last, since it ends undecided (signoff/pending, r2_routed_proof).
+# Sign-off from a clean checkout: layout to GDS, hand-off views, the sign-off command, then the project's checks and
+# reports with their failure cases, and the seeded bench runs. Each of these runs even where one before it failed,
+# and make fails at the end if any did. The routed netlist's direct proof against the RTL comes last, since it ends
+# undecided (signoff/pending, r2_routed_proof).
 r2-signoff: r2-layout
 	$(MAKE) r2-handoff
 	$(SIGNOFF) run signoff/helmsman_r2.toml --out build/signoff/helmsman_r2 -j 8 $(SIGNOFF_ARGS) | tee build/signoff_r2_run.log
 	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/signoff_r2_run.log
-	$(MAKE) -k r2-checks r2-test-checks r2-equivalence-synth r2-ir-report r2-bist-timed r2-fill-rc-report r2-clock-report r2-correlation \
+	$(MAKE) -k r2-checks r2-test-checks r2-equivalence-synth r2-test-equivalence-synth r2-ir-report r2-bist-timed r2-fill-rc-report r2-clock-report r2-correlation \
 	    regression test-regression bench-window test-bench-window r2-equivalence-final
 .PHONY: r2-handoff r2-handoff-docs r2-checks r2-test-checks r2-ir-report r2-bist-timed r2-fill-rc-report r2-equivalence-synth r2-signoff

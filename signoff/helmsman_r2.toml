@@ -1,10 +1,10 @@
-# Helmsman-TWTT release 2.0, release 1.1's function laid out again on the same outline
+# Helmsman-TWTT chip level, flat: the current RTL on release 2.0's flow
 
 include = "signoff/helmsman.limits.toml"
-design = "design_eco1.json"
+design = "design.json"
 patience = 4
 
-# the patched RTL synthesized, and release 2.0's layout
+# the RTL synthesized, and its layout
 [files]
 synth = "build/r2/synth/helmsman_chip.v"
 odb = "build/r2/final/helmsman_chip.odb"
@@ -186,8 +186,7 @@ reason = "The core answers a read within five core cycles of the synchronized re
 [decks]
 extra_rules = false
 
-# release 2.0's hand-off views kept in the repository, compared with the ones built from its final layout; the
-# pads and the keep-out are release 1.0's, which the same outline keeps
+# hand-off views kept in the repository, compared with the ones built from the final layout
 [[rebuilt]]
 committed = "doc/handoff/pads.txt"
 built = "build/handoff_r2/pads.txt"
