@@ -115,7 +115,7 @@ Reset sequence
 #. Strap ``test_mode`` low before any clock starts, and hold ``scan_en`` and ``bist_mode`` low.
 #. Bring up the supplies and start ``clk_core`` and ``adc_clk``. Keep ``spi_cs_n`` high.
 #. Hold ``rst_n`` low for at least 250 ns with both clocks running.
-#. Release ``rst_n``. You can start the first SPI transfer at once, because its first word reaches
+#. Release ``rst_n`` with ``spi_cs_n`` high. You can start the first SPI transfer at once, because its first word reaches
    the core 40 SPI clocks later, long after the core and sample domains have left reset.
 
 Before each transfer ``spi_cs_n`` must have been high for at least 100 ns, and it must fall at
@@ -126,8 +126,8 @@ Memory self-test at power-up
 ----------------------------
 
 Run the memory BIST once after reset and before you enable the chip. Start it either with a
-rising edge on ``bist_mode`` or by writing 1 to ``CTRL.bist_start``. A run takes about 2,600 core
-cycles (19 us at 137 MHz). While ``bist_mode`` is held high, ``sts_irq`` shows that the run is done
+rising edge on ``bist_mode`` or by writing 1 to ``CTRL.bist_start``. A run takes 3,360 core
+cycles (24.5 us at 137 MHz). While ``bist_mode`` is held high, ``sts_irq`` shows that the run is done
 and ``sts_tx_en`` that it failed, so a board controller can test the chip without the host. Over
 SPI, wait for ``STATUS.bist_done`` and read ``BIST``, whose bits 7:0 flag the failing memory. A run
 leaves every memory at zero and keeps the register file, so you can program the chip before or

@@ -69,7 +69,8 @@ outputs the 16 mA output pad. Every output is rated for a 5 pF board load.
    * - ``pps_in``
      - in
      - async
-     - Pulse per second. The rising edge is time-stamped in sample periods.
+     - Pulse per second. The rising edge is time-stamped in sample periods. High and low for
+       at least two sample periods each.
    * - ``sts_irq``
      - out
      - ``clk_core``
@@ -105,7 +106,8 @@ Resets
 
 A reset of one clock domain never leaves a port accepting a transfer while the logic behind it
 is in reset. Samples that arrive at ``adc_data`` while the sample path is in reset are
-discarded, ``dac_data`` is zero, and SPI transfers are ignored while ``rst_n`` is low.
+discarded, ``dac_data`` is zero, and SPI transfers are ignored while ``rst_n`` is low. Hold
+``spi_cs_n`` high and ``spi_sclk`` low while ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +134,7 @@ discarded, ``dac_data`` is zero, and SPI transfers are ignored while ``rst_n`` i
      - 25 ns before the first ``spi_sclk`` rising edge
      - SPI shift logic of the current transfer (not the register file).
    * - BIST run
-     - about 3,000 core cycles
+     - 3,360 core cycles (24.5 us at 137 MHz)
      - The datapath is held in reset while it runs. Every memory holds zeros afterwards, the
        ring is empty and every peer restarts acquisition.
 
@@ -159,7 +161,7 @@ before the first rising edge of ``spi_sclk``. ``spi_miso`` is low outside a read
 Registers
 ---------
 
-Every register is 32 bits wide. Fields not listed read as zero and ignore writes. RW fields
+Every register is 32 bits wide. Fields and addresses not listed read as zero and ignore writes. RW fields
 read back what was written. W1C bits are cleared by writing 1. RO fields ignore writes.
 Reset values apply after ``rst_n``.
 
@@ -176,7 +178,8 @@ Reset values apply after ``rst_n``.
    * - 0x01
      - ``CTRL``
      - RW, reset 0. Bit 0 ``enable``: the time base runs and slots are received.
-       Bit 1 ``tx_enable``: the node transmits in its own slot. Bit 2 ``pps_align``: the time
+       Bit 1 ``tx_enable``: the node transmits in its own slot. It is read as each burst sample
+       is computed, with the received sample eight positions before it. Bit 2 ``pps_align``: the time
        base restarts at frame 0 on the next PPS rising edge; the bit clears itself when that
        has happened. Bit 3 ``rst_sample`` and bit 4 ``rst_datapath``: soft resets, held while
        set. Bit 5 ``bist_start``: writing 1 starts a BIST run; reads as 0. Bit 6
@@ -184,7 +187,7 @@ Reset values apply after ``rst_n``.
        transmitted message takes its data from ``TX_MSG``.
    * - 0x02
      - ``STATUS``
-     - Bit 0 ``time_lost`` (W1C): a soft reset or BIST interrupted the sample stream.
+     - Reset 0. Bit 0 ``time_lost`` (W1C): a soft reset or BIST interrupted the sample stream.
        Bit 1 ``ring_overrun`` (W1C): the ring writer overwrote an unread entry.
        Bit 2 ``ring_ready`` (RO): the ring holds an unread entry. Bit 3 ``bist_running`` (RO).
        Bit 4 ``bist_done`` (RO). Bit 5 ``bist_fail`` (RO). Bit 6 ``tx_underrun`` (W1C): a
@@ -210,7 +213,7 @@ Reset values apply after ``rst_n``.
      - RW, reset 80. Bits 6:0 ``frame_slots``, the number of slots in a frame, 4 to 127, or 0 for 128. Change only while ``CTRL.enable`` is 0.
    * - 0x06
      - ``FRAME_ADJ``
-     - RW. Bits 7:0, signed samples. A write lengthens (positive) or shortens the last slot
+     - RW, reset 0. Bits 7:0, signed samples. A write lengthens (positive) or shortens the last slot
        of the next frame by that many samples, once. ``STATUS.frame_adj_pending`` is set
        until it has been applied. A write while it is set is refused, and release 1.1 then
        sets ``STATUS.frame_adj_dropped``. The register reads back the last value written in
@@ -235,18 +238,18 @@ Reset values apply after ``rst_n``.
        as the start of each peer's carrier loop.
    * - 0x0B
      - ``LOOP_GAIN``
-     - RW. Gains of the code, carrier and frequency loops; fields in the tracking update
+     - RW, reset 0. Gains of the code, carrier and frequency loops; fields in the tracking update
        section of the specification.
    * - 0x0C
      - ``ACQ``
-     - RW. Acquisition threshold, search range and loss-of-lock count; fields in the tracking
+     - RW, reset 0. Acquisition threshold, search range and loss-of-lock count; fields in the tracking
        update section of the specification.
    * - 0x0D, 0x0E
      - ``FILTER_Q``, ``FILTER_R``
-     - RW. Process and measurement noise of the clock filter; formats in the clock filter section.
+     - RW, reset 0. Process and measurement noise of the clock filter; formats in the clock filter section.
    * - 0x0F
      - ``STEER_CTRL``
-     - RW. Carrier-to-code steering ratio and steering limits; format in the clock filter section.
+     - RW, reset 0. Carrier-to-code steering ratio and steering limits; format in the clock filter section.
    * - 0x10, 0x11
      - ``OFFSET``, ``DRIFT``
      - RO. The clock filter's offset (signed 16.16 chips) and drift estimates.
@@ -262,13 +265,13 @@ Reset values apply after ``rst_n``.
        0x16 latches bits 47:32 for the next read of 0x17.
    * - 0x18, 0x19
      - ``TX_MSG``
-     - RW. Data of the next transmitted message when ``CTRL.host_msg`` is set, bits 31:0 and 63:32.
+     - RW, reset 0. Data of the next transmitted message when ``CTRL.host_msg`` is set, bits 31:0 and 63:32.
    * - 0x1A
      - ``TX_CTRL``
      - RO. Bits 6:0 the bit now sent of the current message, bit 8 a message is loaded.
    * - 0x1B
      - ``TRACK_MAX``
-     - RO, W1C of the whole register. The longest slot-end latency seen, in core cycles from the
+     - RO, W1C of the whole register, reset 0. The longest slot-end latency seen, in core cycles from the
        capture of the slot's last integrated sample to the loop state's write.
    * - 0x20
      - ``RING_PTR``
@@ -344,6 +347,8 @@ Where requests meet
        ``STATUS.pps`` was set between the reads.
    * - ``W1C`` write and a new event
      - An event in the same cycle as its clearing write sets the bit again.
+   * - ``LOOP_GAIN`` or ``ACQ`` write during an update
+     - Each field is taken in that update or in the next one.
    * - ``FRAME_ADJ`` write and a pending adjustment
      - The write is refused in both releases. Release 1.1 sets ``STATUS.frame_adj_dropped``.
    * - ``FRAME_ADJ`` write and a clock filter adjustment

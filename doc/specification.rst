@@ -142,8 +142,10 @@ CRC match, and only if at least 80 bits have passed since its last match.
      - Addressee, the peer number of the node to which the range was measured
    * - 57:48
      - Frame tag, ``frame_index`` mod 1024 of the frame in which the range was measured
-   * - 47:32
+   * - 47:33
      - Zero
+   * - 32
+     - Range valid
    * - 31:0
      - Code pseudorange to the addressee, unsigned 16.16 chips
 

@@ -120,7 +120,7 @@ scheme = "other"
 modes = ["func", "bist"]
 from = ["rst_n"]
 to = ["u_core.u_spi.u_shift.*"]
-reason = "The SPI domain has no free-running clock, so rst_n clears its shift logic asynchronously, as spi_cs_n does, and the falling edge of spi_cs_n releases it ahead of the first spi_sclk edge by the stated lead."
+reason = "The SPI domain has no free-running clock, so rst_n clears its shift logic asynchronously, as spi_cs_n does, and the falling edge of spi_cs_n releases it ahead of the first spi_sclk edge by the stated lead. This holds because spi_cs_n is high while rst_n rises, as the Interface requires."
 
 [[crossing]]
 scheme = "reset"

@@ -142,7 +142,7 @@ Registers
      - *spread*, the offset is corrected by 2^-spread of itself a frame.
    * -
      - 31:29
-     - Not used.
+     - Not used, read back as written.
    * - ``OFFSET``
      - 31:0
      - Offset estimate, signed 16.16 chips (``x0`` bits 39:8).

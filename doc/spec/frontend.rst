@@ -157,7 +157,7 @@ The time base counts samples in ``clk_sample``.
      - 0 to ``frame_slots`` - 1 within the frame.
    * - frame
      - 16
-     - Frame index, modulo 65,536.
+     - Frame index, 0 to 61,439, then 0 again.
 
 ``cfg_enable`` passes through a two-flop synchronizer. If it rises at least one setup time
 before rising edge e of ``adc_clk``, the sample captured at edge e + 2 is frame 0, slot 0,
@@ -231,8 +231,8 @@ one setup time before rising edge k, the rise is detected at edge k + 2 (k + 3 w
 synchronizer resolves late). The PPS stamp is the ``sample_count`` of the sample captured at the
 detecting edge. The stamp crosses to the core by a four-phase handshake. ``pps_count`` takes it
 and ``pps_event`` pulses in the same core cycle, two to four core cycles after the detecting edge.
-The handshake takes about six sample periods, and a PPS rise detected before it completes is not
-stamped. ``pps_in`` must stay high and low for at least two sample periods each.
+Of two rises detected less than ten sample periods apart, the second may or may not be stamped.
+``pps_in`` must stay high and low for at least two sample periods each.
 
 While ``cfg_pps_align`` is 1 and the time base runs, the next detected PPS rise restarts it. The
 sample captured at the detecting edge, the one whose count is stamped, is frame 0, slot 0,

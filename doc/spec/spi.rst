@@ -96,14 +96,14 @@ by ``rst_n`` alone, because ``spi_cs_n`` rises right after clock 39, before the 
      - Effect on the register port
    * - ``rst_n`` low
      - Shift logic, toggles and handed-over words cleared at once. The register file returns to the reset values of the
-       register map when ``clk_core`` has seen two rising edges. A transfer in progress is lost. Hold ``spi_cs_n`` high
+       register map when ``clk_core`` has seen two rising edges. A transfer in progress when ``rst_n`` falls is lost. Hold ``spi_cs_n`` high
        and ``spi_sclk`` low while ``rst_n`` rises, and start the next transfer with a new falling edge of ``spi_cs_n``.
    * - ``spi_cs_n`` high
      - Shift logic of the transfer only. Registers, toggles and the snapshot are kept.
    * - ``CTRL.rst_sample``, ``CTRL.rst_datapath``
      - No effect on the register file. While the datapath is held in reset (``CTRL.rst_datapath`` or a BIST run), a read
        of ``RING_DATA0`` returns zero without a snapshot, the snapshot is dropped, and ``RING_DATA1`` to ``RING_DATA3``
-       return zero until the next successful read of ``RING_DATA0``.
+       return zero until the next successful read of ``RING_DATA0``. The reset also drops a snapshot taken before it.
    * - ``test_mode`` = 1
      - ``spi_cs_n`` resets nothing. The shift logic is reset by ``rst_n`` alone and clocked by ``clk_core``.
 

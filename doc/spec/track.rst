@@ -251,7 +251,8 @@ and lags with a delay below 0 see only chips that no peer has sent.
 
 ``slot_active`` falls at the start of each set-up and stays low when
 slot n is not tracked. The set-up values hold until the update that follows slot n's last integrated
-sample.
+sample, apart from ``code_freq``, which follows ``CODE_FREQ`` until the bank loads it at the slot's
+first sample.
 
 The prediction assumes a slot of ``slot_len`` samples. The slot after a frame adjustment therefore starts
 with a code and carrier phase advanced over the wrong number of samples. The loops correct the
