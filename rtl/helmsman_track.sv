@@ -613,9 +613,10 @@ module helmsman_track
         mult_a = {2'b00, elapsed[21:0]};
         mult_b = {2'b00, freq_word[15:0]};
       end
+      // Extend the frequency word's high half with its sign, because F is signed
       default: begin
         mult_a = {2'b00, elapsed[21:0]};
-        mult_b = {2'b00, freq_word[31:16]};
+        mult_b = {{2{freq_word[31]}}, freq_word[31:16]};
       end
     endcase
   end
@@ -809,8 +810,9 @@ module helmsman_track
           TAG_DELAY_HIGH: begin
             delay_delta <= -30'(product_hold >>> 16) - 30'(product <<< 1);
           end
+          // Take the low half's product unsigned, because it can reach bit 37
           TAG_PHASE_HIGH: begin
-            phase_delta <= 32'(product_hold >>> 16) + 32'(product);
+            phase_delta <= 32'(product_hold[37:16]) + 32'(product);
           end
           default: begin
             product_hold <= 38'(product);

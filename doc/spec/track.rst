@@ -233,7 +233,8 @@ If N >= 2^22 the state is stale: ``locked`` is cleared and the delay and phase a
    F      = (CARR_FREQ + carr_rate) mod 2^32
    phase  = (phase + ((F x N) >> 16)) mod 2^32
 
-Here x >> k is the floor of x / 2^k. The unit then presents
+Here F x N takes F as a two's complement number, so a carrier below zero moves the phase back, and
+x >> k is the floor of x / 2^k. The unit then presents
 
 ::
 
