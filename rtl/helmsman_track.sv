@@ -992,19 +992,24 @@ module helmsman_track
   assign loop_wdata = state;
   assign rpt_a_wdata = state.history[71:8];
 
-  // Slot activity and code number, set when the set-up is complete
+  // Code number, set when the set-up is complete
   always_ff @(posedge gated_clk_setup or negedge rst_n) begin
     if (!rst_n) begin
-      slot_active <= 1'b0;
       code_number <= '0;
-    end else begin
-      if (setup_step == 4'd0) begin
-        slot_active <= 1'b0;
-      end
-      if (setup_step == 4'd13 && !(smp_valid && smp_first)) begin
-        slot_active <= 1'b1;
-        code_number <= next_slot;
-      end
+    end else if (setup_step == 4'd13 && !(smp_valid && smp_first)) begin
+      code_number <= next_slot;
+    end
+  end
+
+  // Clear the slot activity at every first sample, so that a set-up serves only the slot after it.
+  // A restart or a late first sample would otherwise meet the code number of the slot that has ended.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_active <= 1'b0;
+    end else if ((smp_valid && smp_first) || (phase == PHASE_SETUP && setup_step == 4'd0)) begin
+      slot_active <= 1'b0;
+    end else if (phase == PHASE_SETUP && setup_step == 4'd13) begin
+      slot_active <= 1'b1;
     end
   end
 

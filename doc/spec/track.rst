@@ -250,10 +250,10 @@ most ``LAG_COUNT``/4 chips, and the correlator bank starts the lags below k = 2 
 inside the code (see the bank's `Code replica` section). The relation therefore holds for every D,
 and lags with a delay below 0 see only chips that no peer has sent.
 
-``slot_active`` falls at the start of each set-up and stays low when
-slot n is not tracked. The set-up values hold until the update that follows slot n's last integrated
-sample, apart from ``code_freq``, which follows ``CODE_FREQ`` until the bank loads it at the slot's
-first sample.
+``slot_active`` falls in the cycle after each ``smp_first`` and at the start of each set-up, so a set-up
+serves only the slot that starts next, and it stays low when slot n is not tracked. The set-up values
+hold until the update that follows slot n's last integrated sample, apart from ``code_freq``, which
+follows ``CODE_FREQ`` until the bank loads it at the slot's first sample.
 
 The prediction assumes a slot of ``slot_len`` samples. The slot after a frame adjustment therefore starts
 with a code and carrier phase advanced over the wrong number of samples. The loops correct the
