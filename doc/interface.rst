@@ -280,8 +280,9 @@ Reset values apply after ``rst_n``.
      - ``RING_DATA0..3``
      - RO. Reading ``RING_DATA0`` copies the entry at the read pointer into a snapshot and
        returns its word 0. ``RING_DATA1`` to ``RING_DATA3`` return words 1 to 3 of the same
-       snapshot. Reading ``RING_DATA3`` advances the read pointer. An empty ring returns
-       zeros and does not move.
+       snapshot. Reading ``RING_DATA3`` moves the read pointer past the snapshot's entry,
+       unless the writer has overwritten that entry and moved the pointer on already. An
+       empty ring returns zeros and does not move.
    * - 0x28
      - ``BIST``
      - RO. Bits 7:0 fail flags, one per memory (0 to 3 loop state, 4 and 5 ring, 6 and 7

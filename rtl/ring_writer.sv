@@ -61,6 +61,7 @@ module ring_writer
   logic                   read_go;
   logic [8:0]             wr_ptr;
   logic [8:0]             rd_ptr;
+  logic [8:0]             snap_ptr;
   logic                   full;
   logic                   advance;
   logic                   push;
@@ -156,7 +157,7 @@ module ring_writer
   // ring occupancy
   assign full = (wr_ptr[7:0] == rd_ptr[7:0]) && (wr_ptr[8] != rd_ptr[8]);
   assign ring_empty = (wr_ptr == rd_ptr);
-  assign advance = ring_advance && !ring_empty;
+  assign advance = ring_advance && !ring_empty && (rd_ptr == snap_ptr);
   assign push = write_go && full && !advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -201,6 +202,15 @@ module ring_writer
       read_stage1 <= read_go;
       read_stage2 <= read_stage1;
       ring_snap_ack <= read_stage2;
+    end
+  end
+
+  // keep the address the snapshot was read from
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_ptr <= '0;
+    end else if (read_go) begin
+      snap_ptr <= rd_ptr;
     end
   end
 

@@ -84,7 +84,7 @@ All ports are in the ``clk_core`` domain. A pulse is high for exactly one cycle.
      - Snapshot register, words as in ``ring_wdata``. It holds its value until the next snapshot.
    * - ``ring_advance``
      - in
-     - Pulse. Moves the read pointer by one entry.
+     - Pulse. Moves the read pointer past the snapshot's entry while the read pointer still addresses that entry.
    * - ``ring_overrun_clear``
      - in
      - Pulse. Clears the overrun flag.
@@ -171,7 +171,10 @@ fields of the entries that remain.
 
 The host reads the oldest entry in two steps. A snapshot request copies the entry at the read pointer whole into
 ``ring_snap_data``, so that the host can read its four words over several register accesses while the writer goes on. A
-pulse on ``ring_advance`` then moves the read pointer past it.
+pulse on ``ring_advance`` then moves the read pointer past it. The unit keeps the address (with its wrap bit) that the
+snapshot was read from, and the advance takes effect only while the read pointer still equals it. If the writer has
+overwritten the snapshot's entry in the meantime, it has already moved the read pointer past it, so ``ring_advance``
+leaves the pointer at the oldest entry that remains and no unread entry is skipped.
 
 A rising edge of ``ring_snap_req`` (high in a cycle after a cycle in which it was low) requests one snapshot, so both a
 one-cycle pulse and a level held until ``ring_snap_ack`` give exactly one snapshot. A rising edge that comes while a
@@ -192,7 +195,8 @@ Requests that meet in one cycle have these outcomes.
    * - Ring write and snapshot read
      - The write goes first, the read one cycle later.
    * - Ring write into a full ring and ``ring_advance``
-     - The advance frees the entry, so both pointers move by one and ``ring_overrun`` is not set.
+     - If the read pointer still addresses the snapshot's entry, the advance frees it, so both pointers move by one and
+       ``ring_overrun`` is not set. Otherwise the advance is ignored and the write overwrites the oldest entry.
    * - ``ring_advance`` on an empty ring
      - Ignored, also when a write is issued in the same cycle.
    * - ``ring_overrun_clear`` and an overwrite

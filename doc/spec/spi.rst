@@ -113,8 +113,10 @@ Ring readout
 A read of ``RING_DATA0`` asks the measurement unit to copy the entry at the read pointer into its snapshot register
 (``ring_snap_req``, a one-cycle pulse) and waits for ``ring_snap_ack``, which comes with the data. Word *k* of the
 entry is bits 32\ *k* + 31 to 32\ *k* of the snapshot. ``RING_DATA1`` to ``RING_DATA3`` return words 1 to 3 of the same
-snapshot. The first read of ``RING_DATA3`` after a snapshot moves the read pointer on by one entry (``ring_advance``);
-a second read of ``RING_DATA3`` returns the same word and does not move it again.
+snapshot. The first read of ``RING_DATA3`` after a snapshot moves the read pointer past the snapshot's entry
+(``ring_advance``), and a second read of ``RING_DATA3`` returns the same word and does not move it again. If the writer
+has overwritten that entry since the snapshot, the read pointer has already moved past it and stays where it is, so the
+next read of ``RING_DATA0`` takes the oldest entry that remains.
 
 A read of ``RING_DATA0`` while the ring is empty returns zero, takes no snapshot and drops the previous one, so reads of
 ``RING_DATA1`` to ``RING_DATA3`` then return zero and the pointer does not move. A read of ``RING_DATA1`` to
