@@ -112,7 +112,9 @@ module time_base
   // Start once the FIFO takes samples, so that the first frame after a sample path reset is received whole
   assign start = enable_sync && !started && fifo_ready;
   assign pps_edge = pps_sync && !pps_previous;
-  assign align_now = align_sync && !align_acknowledge && running && pps_edge;
+
+  // Take a PPS rise in the sample of the start as the alignment, so that the start is its one restart
+  assign align_now = align_sync && !align_acknowledge && (running || start) && pps_edge;
   assign restart = start || align_now;
 
   // Take the slot and frame sizes when the time base is enabled; they are static while enabled

@@ -237,8 +237,10 @@ Of two rises detected less than ten sample periods apart, the second may or may 
 While ``cfg_pps_align`` is 1 and the time base runs, the next detected PPS rise restarts it. The
 sample captured at the detecting edge, the one whose count is stamped, is frame 0, slot 0,
 index 0. ``pps_align_done`` pulses two to four core cycles later, and the register port then
-clears ``cfg_pps_align``. If the time base does not run, the request waits. Clearing
-``cfg_pps_align`` before a PPS rise withdraws the request.
+clears ``cfg_pps_align``. If the time base does not run, the request waits. A PPS rise detected
+at the edge at which the enable starts the time base also counts as the alignment, so that start
+is its restart and ``pps_align_done`` follows in the same way. Clearing ``cfg_pps_align`` before
+a PPS rise withdraws the request.
 
 Receive FIFO
 ------------
@@ -477,7 +479,8 @@ reset.
 When requests meet
 ------------------
 
-Enable and a PPS alignment in the same sample give one restart. A PPS rise stamps and aligns at
+Enable and a PPS alignment in the same sample give one restart, which completes the alignment.
+A PPS rise stamps and aligns at
 once, and the alignment happens even when the stamp handshake is still busy. A frame adjustment
 and a restart interact as stated under `Frame adjustment`_. A reset of both FIFO sides gives one
 unit reset and at most one ``time_lost`` pulse.
