@@ -200,9 +200,8 @@ Reset values apply after ``rst_n``.
    * - 0x03
      - ``NODE``
      - RW, reset 0. Bits 5:0 ``node_id``, the peer number of this node. Bits 14:8
-       ``own_slot``, the slot in which this node transmits, not 0 while ``CTRL.filter_enable``
-       is set or the node takes part in two-way exchanges. Bits 21:16 ``own_code``, its Gold
-       code number.
+       ``own_slot``, the slot in which this node transmits, not 0 while the node takes part in
+       two-way exchanges. Bits 21:16 ``own_code``, its Gold code number.
    * - 0x04
      - ``SLOT``
      - RW, reset 0x2400_2710 (integrated 9,216, slot 10,000). Bits 13:0 ``slot_len`` in

@@ -284,7 +284,7 @@ few words is held in flip-flops, together with the logic that loads each of them
 - The clock filter's transmit FIFO holds 16 entries of 30 bits in flip-flops (480), the message
   buffer two 64-bit words, and the Kalman filter its 40-bit states, 44-bit operands and a 56-bit
   divider, 1,969 flip-flops in all.
-- The front end's receive FIFO holds 16 entries of 37 bits (592 flip-flops) and the time base
+- The front end's receive FIFO holds 16 entries of 41 bits (656 flip-flops) and the time base
   five 48-bit counters and stamps.
 
 The bank, at 32 lags where the plan assumed 48, is below its estimate. Nothing was added to reach a
@@ -295,8 +295,8 @@ Receive path
 
 I is captured at the rising edge and Q at the falling edge of ``adc_clk``. Sample n is the I
 captured at rising edge n with the Q captured at the falling edge before it. Each sample
-is tagged with its slot, its index and two flags (first sample, last integrated sample) and is
-written to a 16-entry asynchronous FIFO with Gray pointers.
+is tagged with its slot, its index, two flags (first sample, last integrated sample) and the
+place of its transmit lead, and is written to a 16-entry asynchronous FIFO with Gray pointers.
 
 In the core the sample is popped, its carrier is removed, and it is broadcast to the bank. The
 carrier NCO loads the peer's phase and frequency at the slot's first sample and then adds the

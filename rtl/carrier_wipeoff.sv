@@ -16,6 +16,8 @@ module carrier_wipeoff
   input  logic                         entry_mid,
   input  logic                         entry_last_int,
   input  logic                         entry_integrate,
+  input  logic                         entry_lead_wrap,
+  input  logic [LEAD_BITS-1:0]         entry_lead_index,
   input  logic                         entry_invalid,
   input  logic                         mark_invalid,
 
@@ -40,6 +42,8 @@ module carrier_wipeoff
   output logic                         smp_last_int,
   output logic                         smp_integrate,
   output logic                         smp_invalid,
+  output logic                         smp_lead_wrap,
+  output logic [LEAD_BITS-1:0]         smp_lead_index,
   output logic [15:0]                  cur_frame,
   output logic [COUNT_BITS-1:0]        slot_count
 );
@@ -53,6 +57,8 @@ module carrier_wipeoff
     logic                  last_int;
     logic                  integrate;
     logic                  invalid;
+    logic                  lead_wrap;
+    logic [LEAD_BITS-1:0]  lead_index;
   } sample_tag_t;
 
   sample_tag_t                 entry_tag;
@@ -88,6 +94,8 @@ module carrier_wipeoff
   assign entry_tag.last_int = entry_last_int;
   assign entry_tag.integrate = entry_integrate;
   assign entry_tag.invalid = entry_invalid;
+  assign entry_tag.lead_wrap = entry_lead_wrap;
+  assign entry_tag.lead_index = entry_lead_index;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,6 +197,8 @@ module carrier_wipeoff
       smp_last_int <= 1'b0;
       smp_integrate <= 1'b0;
       smp_invalid <= 1'b0;
+      smp_lead_wrap <= 1'b0;
+      smp_lead_index <= '0;
     end else begin
       smp_valid <= tag_2.valid;
       smp_first <= tag_2.valid && tag_2.first;
@@ -201,6 +211,8 @@ module carrier_wipeoff
         smp_q <= q_scaled;
         smp_slot <= tag_2.slot;
         smp_index <= tag_2.index;
+        smp_lead_wrap <= tag_2.lead_wrap;
+        smp_lead_index <= tag_2.lead_index;
       end
     end
   end

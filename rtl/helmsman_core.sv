@@ -74,6 +74,8 @@ module helmsman_core
   logic smp_last_int;
   logic smp_integrate;
   logic smp_invalid;
+  logic smp_lead_wrap;
+  logic [LEAD_BITS-1:0] smp_lead_index;
   logic [15:0] cur_frame;
   logic [COUNT_BITS-1:0] slot_count;
   logic [COUNT_BITS-1:0] pps_count;
@@ -263,6 +265,8 @@ module helmsman_core
     .smp_last_int      (smp_last_int),
     .smp_integrate     (smp_integrate),
     .smp_invalid       (smp_invalid),
+    .smp_lead_wrap     (smp_lead_wrap),
+    .smp_lead_index    (smp_lead_index),
     .cur_frame         (cur_frame),
     .slot_count        (slot_count),
     .pps_count         (pps_count),
@@ -428,6 +432,8 @@ module helmsman_core
     .smp_valid         (smp_valid),
     .smp_slot          (smp_slot),
     .smp_index         (smp_index),
+    .smp_lead_wrap     (smp_lead_wrap),
+    .smp_lead_index    (smp_lead_index),
     .smp_first         (smp_first),
     .smp_last_int      (smp_last_int),
     .cur_frame         (cur_frame),

@@ -53,6 +53,8 @@ module helmsman_frontend
   output logic                         smp_last_int,
   output logic                         smp_integrate,
   output logic                         smp_invalid,
+  output logic                         smp_lead_wrap,
+  output logic [LEAD_BITS-1:0]         smp_lead_index,
   output logic [15:0]                  cur_frame,
   output logic [COUNT_BITS-1:0]        slot_count,
 
@@ -62,9 +64,11 @@ module helmsman_frontend
   output logic                         time_lost
 );
 
-  localparam int ENTRY_WIDTH = 2 * ADC_WIDTH + SLOT_BITS + INDEX_BITS + 4;
+  localparam int ENTRY_WIDTH = 1 + LEAD_BITS + 2 * ADC_WIDTH + SLOT_BITS + INDEX_BITS + 4;
 
   typedef struct packed {
+    logic                        lead_wrap;
+    logic [LEAD_BITS-1:0]        lead_index;
     logic signed [ADC_WIDTH-1:0] i;
     logic signed [ADC_WIDTH-1:0] q;
     logic [SLOT_BITS-1:0]        slot;
@@ -81,6 +85,8 @@ module helmsman_frontend
   logic                        tag_mid;
   logic                        tag_last_int;
   logic                        tag_integrate;
+  logic                        tag_lead_wrap;
+  logic [LEAD_BITS-1:0]        tag_lead_index;
   logic [COUNT_BITS-1:0]       slot_start_count;
   logic [15:0]                 slot_start_frame;
 
@@ -138,6 +144,8 @@ module helmsman_frontend
     .mid                (tag_mid),
     .last_int           (tag_last_int),
     .integrate          (tag_integrate),
+    .lead_wrap          (tag_lead_wrap),
+    .lead_index         (tag_lead_index),
     .slot_start_count   (slot_start_count),
     .slot_start_frame   (slot_start_frame)
   );
@@ -169,6 +177,8 @@ module helmsman_frontend
   assign write_entry.mid = tag_mid;
   assign write_entry.last_int = tag_last_int;
   assign write_entry.integrate = tag_integrate;
+  assign write_entry.lead_wrap = tag_lead_wrap;
+  assign write_entry.lead_index = tag_lead_index;
 
   async_fifo #(
     .WIDTH      (ENTRY_WIDTH),
@@ -228,37 +238,41 @@ module helmsman_frontend
 
   // Carrier wipe-off
   carrier_wipeoff u_wipeoff (
-    .clk_core        (clk_core),
-    .rst_n           (rst_datapath_n),
-    .entry_valid     (read_enable && !read_empty),
-    .entry_i         (read_entry.i),
-    .entry_q         (read_entry.q),
-    .entry_slot      (read_entry.slot),
-    .entry_index     (read_entry.index),
-    .entry_first     (read_entry.first),
-    .entry_mid       (read_entry.mid),
-    .entry_last_int  (read_entry.last_int),
-    .entry_integrate (read_entry.integrate),
-    .entry_invalid   (interrupted && !read_entry.first),
-    .mark_invalid    (interrupted),
-    .start_frame     (slot_start_frame),
-    .start_count     (slot_start_count),
-    .carr_init_phase (carr_init_phase),
-    .carr_freq       (carr_freq),
-    .carr_steer      (carr_steer),
-    .carr_end_phase  (carr_end_phase),
-    .smp_valid       (smp_valid),
-    .smp_i           (smp_i),
-    .smp_q           (smp_q),
-    .smp_slot        (smp_slot),
-    .smp_index       (smp_index),
-    .smp_first       (smp_first),
-    .smp_mid         (smp_mid),
-    .smp_last_int    (smp_last_int),
-    .smp_integrate   (smp_integrate),
-    .smp_invalid     (smp_invalid),
-    .cur_frame       (cur_frame),
-    .slot_count      (slot_count)
+    .clk_core         (clk_core),
+    .rst_n            (rst_datapath_n),
+    .entry_valid      (read_enable && !read_empty),
+    .entry_i          (read_entry.i),
+    .entry_q          (read_entry.q),
+    .entry_slot       (read_entry.slot),
+    .entry_index      (read_entry.index),
+    .entry_first      (read_entry.first),
+    .entry_mid        (read_entry.mid),
+    .entry_last_int   (read_entry.last_int),
+    .entry_integrate  (read_entry.integrate),
+    .entry_lead_wrap  (read_entry.lead_wrap),
+    .entry_lead_index (read_entry.lead_index),
+    .entry_invalid    (interrupted && !read_entry.first),
+    .mark_invalid     (interrupted),
+    .start_frame      (slot_start_frame),
+    .start_count      (slot_start_count),
+    .carr_init_phase  (carr_init_phase),
+    .carr_freq        (carr_freq),
+    .carr_steer       (carr_steer),
+    .carr_end_phase   (carr_end_phase),
+    .smp_valid        (smp_valid),
+    .smp_i            (smp_i),
+    .smp_q            (smp_q),
+    .smp_slot         (smp_slot),
+    .smp_index        (smp_index),
+    .smp_first        (smp_first),
+    .smp_mid          (smp_mid),
+    .smp_last_int     (smp_last_int),
+    .smp_integrate    (smp_integrate),
+    .smp_invalid      (smp_invalid),
+    .smp_lead_wrap    (smp_lead_wrap),
+    .smp_lead_index   (smp_lead_index),
+    .cur_frame        (cur_frame),
+    .slot_count       (slot_count)
   );
 
   // Samples are never dropped in operation, because the core reads faster than the ADC writes. The ready flag is

@@ -23,6 +23,7 @@ package helmsman_pkg;
 
   // Transmit lead in samples
   localparam int TX_LEAD = 8;
+  localparam int LEAD_BITS = $clog2(TX_LEAD);
 
   // Gold code
   localparam int CODE_LENGTH = 1023;

@@ -30,6 +30,8 @@ module time_base
   output logic                     mid,
   output logic                     last_int,
   output logic                     integrate,
+  output logic                     lead_wrap,
+  output logic [LEAD_BITS-1:0]     lead_index,
   output logic [COUNT_BITS-1:0]    slot_start_count,
   output logic [15:0]              slot_start_frame
 );
@@ -59,6 +61,7 @@ module time_base
   logic                  restart;
   logic                  last_slot;
   logic [INDEX_BITS-1:0] slot_last_index;
+  logic [INDEX_BITS-1:0] slot_remaining;
   logic                  slot_end;
   logic                  frame_end;
   logic                  frame_start;
@@ -181,6 +184,11 @@ module time_base
   assign integrate = index < int_len;
   assign last_int = index == int_len - 1'b1;
   assign mid = index == {1'b0, int_len[INDEX_BITS-1:1]} - 1'b1;
+
+  // Place the transmit lead in the next slot when it passes this slot's last index, adjusted or not
+  assign slot_remaining = slot_last_index - index;
+  assign lead_wrap = slot_remaining < INDEX_BITS'(TX_LEAD);
+  assign lead_index = LEAD_BITS'(TX_LEAD - 1) - slot_remaining[LEAD_BITS-1:0];
 
   // Sample counter, all ones in reset so that the first captured sample is number zero
   assign sample_count_next = sample_count + 1'b1;

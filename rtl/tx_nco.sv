@@ -10,7 +10,6 @@ module tx_nco
   input  logic                        cfg_tx_enable,
   input  logic [SLOT_BITS-1:0]        cfg_own_slot,
   input  logic [PEER_BITS-1:0]        cfg_own_code,
-  input  logic [INDEX_BITS-1:0]       cfg_slot_len,
   input  logic [INDEX_BITS-1:0]       cfg_int_len,
   input  logic [SLOT_BITS-1:0]        cfg_frame_slots,
   input  logic [PHASE_WIDTH-1:0]      cfg_code_freq,
@@ -29,6 +28,8 @@ module tx_nco
   input  logic                        smp_valid,
   input  logic [SLOT_BITS-1:0]        smp_slot,
   input  logic [INDEX_BITS-1:0]       smp_index,
+  input  logic                        smp_lead_wrap,
+  input  logic [LEAD_BITS-1:0]        smp_lead_index,
 
   // message
   output logic                        slot_start,
@@ -40,9 +41,7 @@ module tx_nco
 );
 
   // lead stage
-  logic [INDEX_BITS:0]   lead_sum;
-  logic [INDEX_BITS:0]   lead_wrapped;
-  logic                  lead_over;
+  logic [INDEX_BITS-1:0] lead_sum;
   logic [SLOT_BITS:0]    slot_after;
   logic                  slot_after_last;
   logic [SLOT_BITS:0]    frame_slots_full;
@@ -97,10 +96,9 @@ module tx_nco
     end
   end
 
-  // Look TX_LEAD samples ahead, wrapped into the next slot and frame; zero slots stands for 128
-  assign lead_sum = {1'b0, smp_index} + (INDEX_BITS+1)'(TX_LEAD);
-  assign lead_wrapped = lead_sum - {1'b0, cfg_slot_len};
-  assign lead_over = !lead_wrapped[INDEX_BITS];
+  // Look TX_LEAD samples ahead, into the next slot and frame where the stream marks the lead past
+  // the slot's end, adjusted or not; zero slots stands for 128
+  assign lead_sum = smp_index + INDEX_BITS'(TX_LEAD);
   assign slot_after = {1'b0, smp_slot} + 1'b1;
   assign frame_slots_full = (cfg_frame_slots == '0) ? 8'd128 : {1'b0, cfg_frame_slots};
   assign slot_after_last = slot_after == frame_slots_full;
@@ -117,11 +115,11 @@ module tx_nco
         lead_previous <= lead_index;
       end
       if (smp_valid) begin
-        if (lead_over) begin
-          lead_index <= lead_wrapped[INDEX_BITS-1:0];
+        if (smp_lead_wrap) begin
+          lead_index <= INDEX_BITS'(smp_lead_index);
           lead_slot <= slot_after_last ? '0 : slot_after[SLOT_BITS-1:0];
         end else begin
-          lead_index <= lead_sum[INDEX_BITS-1:0];
+          lead_index <= lead_sum;
           lead_slot <= smp_slot;
         end
       end

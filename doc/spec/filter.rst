@@ -52,7 +52,8 @@ A pulse is high for exactly one cycle.
      - in
      - core
      - ``FILTER_Q``, ``FILTER_R``, ``STEER_CTRL``.
-   * - ``smp_valid``, ``smp_slot``, ``smp_index``, ``smp_first``, ``smp_last_int``
+   * - ``smp_valid``, ``smp_slot``, ``smp_index``, ``smp_first``, ``smp_last_int``,
+       ``smp_lead_wrap``, ``smp_lead_index``
      - in
      - core
      - Sample stream of the front end, one entry a received sample, in time base order, at most
@@ -393,9 +394,11 @@ Burst and lead
 
 The node transmits during samples 0 to ``int_len`` - 1 of slot ``own_slot``. For each sample
 of the core stream at (slot, index) the unit computes the transmit sample for the lead position
-``TX_LEAD`` = 8 samples later: index + 8 in the same slot, or index + 8 - ``slot_len`` in the
-next slot when index + 8 ≥ ``slot_len``, and slot 0 of the next frame after the last slot.
-Lead positions in the burst are the burst samples.
+``TX_LEAD`` = 8 samples later. It is index + 8 in the same slot, or ``smp_lead_index`` in the
+next slot when ``smp_lead_wrap`` is set, and slot 0 of the next frame after the last slot. The
+front end sets both from the slot's real length (see the front end's Time base section), so the
+lead positions run on without a gap or a repeat across a slot that ``FRAME_ADJ`` or the filter
+has adjusted. Lead positions in the burst are the burst samples.
 
 A burst starts at its index 0 lead position and is sent only while every lead position
 follows the one before it. After a datapath reset the burst in progress is not sent, and the
@@ -556,14 +559,15 @@ Resets
 Frame adjust and own slot 0
 ---------------------------
 
-The lead uses ``slot_len`` for every slot. When the own slot is slot 0 and the last slot of
-the previous frame was lengthened or shortened, by ``FRAME_ADJ`` or by the filter, the lead
-positions around the frame end repeat or skip, and the burst of that frame stops at the first
-repeated or skipped position. It then sends about its first 8 + ``FRAME_ADJ`` samples (none when
-``FRAME_ADJ`` ≤ -8), and lost samples of a long adjust pulse ``tx_underrun``. The message of own
-slot 0 also runs one frame late (see `Message`_), so that peers never match its entries. You must
-use an own slot other than 0 while the filter is enabled or the node takes part in two-way
-exchanges.
+An adjustment changes the length of the last slot of a frame, and only the burst of own slot 0
+has lead positions in the slot after it. Those lead positions are computed during the adjusted
+slot from the length that the front end marks on each sample, so the burst is sent whole and in
+phase after an adjustment of either sign, whether ``FRAME_ADJ`` or the filter made it. A restart
+of the time base is not known ahead, so the lead positions 0 to 7 of the restarted slot 0 never
+come, and the first burst of own slot 0 after an enable or a PPS alignment is not sent.
+
+The message of own slot 0 runs one frame late (see `Message`_), so peers never match its
+entries. You must use an own slot other than 0 while the node takes part in two-way exchanges.
 
 Clock gating
 ------------

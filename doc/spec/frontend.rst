@@ -109,6 +109,10 @@ A pulse is high for exactly one cycle of its clock.
      - out
      - core
      - Sample flags, high only together with ``smp_valid``.
+   * - ``smp_lead_wrap``, ``smp_lead_index[2:0]``
+     - out
+     - core
+     - Transmit lead of the sample (see `Time base`_). Held between samples.
    * - ``cur_frame[15:0]``, ``slot_count[47:0]``
      - out
      - core
@@ -192,6 +196,14 @@ Each sample carries four flags.
 
 ``int_len`` must be even, at least 2 and at most ``slot_len`` - 64.
 
+Each sample also carries the place of the transmit lead, the position ``TX_LEAD`` = 8 samples
+later, for the clock filter's transmit path. Let L be the length of the sample's slot, adjusted
+where the slot is adjusted (see `Frame adjustment`_). ``lead_wrap`` is set when index + 8 ≥ L,
+and ``lead_index`` is then index + 8 - L, the lead's index in the next slot (0 to 7). Because the
+time base sets both from the length that it counts, the lead follows every adjusted slot. A
+restart is not known ahead, so the lead of the samples before a restart still counts on the slot
+that the restart ends.
+
 Frame adjustment
 ----------------
 
@@ -246,7 +258,7 @@ Receive FIFO
 ------------
 
 Every sample of a running time base is written to the receive FIFO at the rising edge after its
-capture. An entry is 37 bits.
+capture. An entry is 41 bits.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +266,10 @@ capture. An entry is 37 bits.
 
    * - Bits
      - Field
+   * - 40
+     - lead_wrap
+   * - 39:37
+     - lead_index
    * - 36:31
      - I, two's complement
    * - 30:25
