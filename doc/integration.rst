@@ -182,9 +182,9 @@ adjustment again once ``frame_adj_pending`` is 0.
 Keep-out
 --------
 
-A square of 355.32 um at the core's southwest corner is kept free for the process monitor and the
-trim fuses, which are placed at assembly. In die coordinates it spans 362.88 to 718.20 um in x and
-in y. The design places no cell and draws no Metal1 to Metal5 shape there, signal or supply, and
+A square of 359.10 um at the core's southwest corner, one fifth of the core side rounded up to
+whole rows, is kept free for the process monitor and the trim fuses, which are placed at assembly.
+In die coordinates it spans 362.88 to 721.98 um in x and in y. The design places no cell and draws no Metal1 to Metal5 shape there, signal or supply, and
 no Activ or GatPoly fill. Fourteen TopMetal1 straps (4 um, vertical) and twelve TopMetal2 straps
 (6 um, horizontal) of the core grid pass over it, alternately ``VDD`` and ``VSS``. The design
 makes no connection into the keep-out. The ``clk_core`` pad is the westmost pad on the south

@@ -17,13 +17,14 @@ and is not signed off (R30).
 What stays
 ~~~~~~~~~~
 
-The die and core outline, the pads and their order, the pins and their sides, the keep-out, the
-power grid and the routing layers are release 1.1's. So are the clock names, the modes and the
-constraints in ``constraints/``. The pad list and the keep-out file in ``doc/handoff/`` hold for
-release 2.0 unchanged, and its sign-off compares them with the ones rebuilt from its layout.
+The die and core outline, the pads and their order, the pins and their sides, the power grid and
+the routing layers are release 1.1's. So are the clock names, the modes and the constraints in
+``constraints/``. The pad list in ``doc/handoff/`` holds for release 2.0 unchanged. The keep-out
+file there is written from release 2.0's layout, and its sign-off compares both with the ones
+rebuilt from its layout.
 
-Releases 1.0 and 1.1 stay buildable as released. Their flow files are unchanged, and
-``make signoff-releases-1`` rebuilds both and signs them off as in R19.
+Releases 1.0 and 1.1 share the floorplan settings under ``flow/``, so a rebuild of either now lays
+out the larger keep-out below and no longer repeats R19's GDS or its committed hand-off files.
 
 Layout changes
 ~~~~~~~~~~~~~~
@@ -31,6 +32,11 @@ Layout changes
 Release 2.0 takes power and area back in the clock distribution, the scan order and the margins
 of the repairs. The flow of release 2.0 is in ``flow/r2/``, and ``scripts/release2.mk`` runs it.
 
+- The keep-out at the core's southwest corner grows from 94 rows (355.32 um) to 95 rows
+  (359.10 um) on each side, so that it covers a full fifth of the core side (356.83 um). Release
+  1.1's square left a strip of 1.51 um inside the fifth with rows, cells and Metal1 rails in it.
+  The rows beside the keep-out, the clock root at its southeast corner and the sample clock mux
+  at its northeast corner move out with it.
 - ``clk_core`` is distributed from the southwest corner. The pad drives one ``buf_8`` at the
   keep-out's southeast corner and nothing else. From there a spine of ``buf_16`` repeaters, at
   most 350 um apart on Metal4 and Metal5 with double width and spacing, reaches the top node of
@@ -99,7 +105,7 @@ small ones that are kept in the repository to ``doc/handoff/r2/``.
      - ``helmsman_chip.lef``, ``helmsman_chip_{slow,typ,fast}.lib``
    * - Scan chain list
      - ``doc/handoff/r2/scan_chains.txt``
-   * - Pad list and keep-out, unchanged
+   * - Pad list, unchanged, and the keep-out of 359.10 um
      - ``doc/handoff/pads.txt``, ``keepout.txt``
    * - Spare cells and decap
      - ``doc/handoff/r2/spares.txt``

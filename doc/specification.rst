@@ -604,10 +604,12 @@ is frozen at commit 13485ea, and this outline, derived from its placed design, i
 Keep-out
 --------
 
-The keep-out is a square of one fifth of the core side, rounded to whole rows: 355.32 um (94
-rows) at the core's southwest corner. It holds no cells, and placement and routing blockages
-cover Metal1 to Metal5. No Metal1 to Metal5 supply shape or fill enters it. TopMetal1 and
-TopMetal2 straps pass over it. The process monitor and trim fuses are placed in it at assembly.
+The keep-out is a square at the core's southwest corner whose side is one fifth of the core side
+(356.83 um) rounded up to whole rows: 359.10 um (95 rows) in x and in y. It holds no rows and no
+cells, and placement and routing blockages cover Metal1 to Metal5. No Metal1 to Metal5 supply
+shape or fill enters it. TopMetal1 and TopMetal2 straps pass over it. The process monitor and trim
+fuses are placed in it at assembly. The floorplan check measures the blockages and the free
+square on the layout and fails if either falls short of one fifth of the core.
 
 SRAM column
 -----------
@@ -693,7 +695,7 @@ the east pads.
 Clock trunks
 ------------
 
-``clk_core`` enters the core at the keep-out's southeast corner (355.32, 0). A placed trunk of
+``clk_core`` enters the core at the keep-out's southeast corner (359.10, 0). A placed trunk of
 buffers runs from there to the centre of the bank and then up the west side of the SRAM column
 (x = 999.36), with a tap into each channel's west opening. The tree builder takes over from the
 trunk's taps. ``clk_sample`` has two leaf groups, the ADC capture at the west pads and the DAC

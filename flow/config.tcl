@@ -22,8 +22,10 @@ set pad_width 80.0
 set core_margin 362.88
 set die_side [expr {$core_side + 2 * $core_margin}]
 
-# Keep-out for the process monitor and trim fuses, one fifth of the core side at the southwest corner
-set keepout_side [expr {round($core_side / 5.0 / $row_height) * $row_height}]
+# Keep-out for the process monitor and trim fuses at the southwest corner
+# The side is one fifth of the core side rounded up to whole rows, 95 rows or 359.10 um, so that no row, cell or
+# wire reaches into the fifth. The same side holds in x, where the rows beside it start at its edge.
+set keepout_side [format %.2f [expr {int(ceil($core_side / 5.0 / $row_height - 1e-9)) * $row_height}]]
 
 # Macro column
 # Pairs of macros face each other across a channel of 120 um, which holds their registers and hold cells. A

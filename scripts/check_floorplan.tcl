@@ -32,7 +32,6 @@ set core_height [um [$core dy]]
 # Outline and settings
 puts "check_floorplan: outline"
 verdict outline [expr {abs($core_width - $core_height) < 1.0}] [format "core %.2f x %.2f um" $core_width $core_height]
-verdict keepout_size [expr {abs($keepout_side - $core_width / 5.0) < $row_height}] [format "keep-out side %.2f um for a core of %.2f um" $keepout_side $core_width]
 verdict channel_setting [expr {$channel_width >= 120.0}] [format "channels of %.1f um" $channel_width]
 
 # Utilization: standard cells and macros over the whole core, keep-out included
@@ -63,93 +62,157 @@ if {$with_cells} {
     }
 }
 
-# Keep-out: blockages on every layer below TopMetal1, no cell, no wire and no supply shape inside
+# Keep-out: a square of one fifth of the measured core width at the southwest corner
+# Each side is measured on the layout itself: how far the placement blockage and the routing blockage of every
+# layer below TopMetal1 reach from the core's corner, and the largest square there that no row, cell, fill, pin,
+# supply shape, wire or via below TopMetal1 enters. Each must reach a fifth of the core.
 puts "check_floorplan: keep-out"
-set keep [list [$core xMin] [$core yMin] [expr {[$core xMin] + round($keepout_side * $dbu)}] [expr {[$core yMin] + round($keepout_side * $dbu)}]]
-lassign $keep kx1 ky1 kx2 ky2
-proc inside_keepout {x1 y1 x2 y2} {
-    global kx1 ky1 kx2 ky2
-    expr {$x1 < $kx2 && $kx1 < $x2 && $y1 < $ky2 && $ky1 < $y2}
+set fifth [expr {[$core dx] / 5.0}]
+set corner_x [$core xMin]
+set corner_y [$core yMin]
+set top_level [[[ord::get_db_tech] findLayer TopMetal1] getRoutingLevel]
+set low_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $top_level} { lappend low_layers $layer }
 }
-set covered {}
+set low_names [lmap layer $low_layers { $layer getName }]
+proc rows_of {side} { global row_height; format "%.2f um (%.2f rows)" [um $side] [expr {[um $side] / $row_height}] }
+
+# Measure how far a blockage reaches from the core's corner
+proc corner_reach {box} {
+    global corner_x corner_y
+    if {[$box xMin] > $corner_x || [$box yMin] > $corner_y} { return 0 }
+    expr {max(0, min([$box xMax] - $corner_x, [$box yMax] - $corner_y))}
+}
+set placement_reach 0
+foreach blockage [$block getBlockages] {
+    set placement_reach [expr {max($placement_reach, [corner_reach [$blockage getBBox]])}]
+}
+verdict keepout_placement_blockage [expr {$placement_reach >= $fifth}] \
+    "placement blockage reaches [rows_of $placement_reach] from the core corner, a fifth of the core is [rows_of $fifth]"
+set layer_reach [dict create {*}[concat {*}[lmap name $low_names { list $name 0 }]]]
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box xMin] <= $kx1 && [$box yMin] <= $ky1 && [$box xMax] >= $kx2 && [$box yMax] >= $ky2} {
-        lappend covered [[$box getTechLayer] getName]
+    set name [[$box getTechLayer] getName]
+    if {[dict exists $layer_reach $name]} { dict set layer_reach $name [expr {max([dict get $layer_reach $name], [corner_reach $box])}] }
+}
+set short {}
+dict for {name reach} $layer_reach {
+    if {$reach < $fifth} { lappend short [format "%s %.2f" $name [um $reach]] }
+}
+set least [tcl::mathfunc::min {*}[dict values $layer_reach]]
+verdict keepout_routing_blockage [expr {![llength $short]}] [expr {[llength $short] ? "short of a fifth on [join $short {, }] um" : \
+    "[join $low_names {, }] blocked over [rows_of $least] from the core corner, a fifth is [rows_of $fifth]"}]
+
+# Find the free square: each shape above and east of the corner bounds it by the farther of its west and south edges
+set free_side 1e30
+set nearest "nothing"
+array set inside {rows 0 cells 0 fill 0 pins 0 supply 0 wires 0}
+proc take_shape {kind name x1 y1 x2 y2} {
+    global corner_x corner_y fifth free_side nearest inside
+    if {$x2 <= $corner_x || $y2 <= $corner_y} return
+    set reach [expr {max(0, $x1 - $corner_x, $y1 - $corner_y)}]
+    if {$reach < $fifth} { incr inside($kind) }
+    if {$reach < $free_side} {
+        set free_side $reach
+        set nearest [format "%s %s at (%.2f, %.2f)" $kind $name [um $x1] [um $y1]]
     }
 }
-set missing [lmap layer $blocked_layers { expr {$layer in $covered ? [continue] : $layer} }]
-verdict keepout_blockage [expr {![llength $missing]}] [expr {[llength $missing] ? "no routing blockage on $missing" : "routing blocked on $blocked_layers"}]
-set placement_blocked 0
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] <= $kx1 && [$box yMin] <= $ky1 && [$box xMax] >= $kx2 && [$box yMax] >= $ky2} { set placement_blocked 1 }
+proc take_box {kind name box} { take_shape $kind $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+foreach row [$block getRows] { take_box rows [$row getName] [$row getBBox] }
+foreach inst [$block getInsts] { take_box cells [$inst getName] [$inst getBBox] }
+foreach fill [$block getFills] {
+    if {[$fill getTechLayer] in $low_layers} { take_box fill [[$fill getTechLayer] getName] [$fill getRect] }
 }
-verdict keepout_placement_blockage $placement_blocked "placement blockage over the keep-out"
-set intruders {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[inside_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { lappend intruders [$inst getName] }
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box getTechLayer] in $low_layers} { take_box pins [$bterm getName] $box }
+        }
+    }
 }
-verdict keepout_cells [expr {![llength $intruders]}] "[llength $intruders] instances inside[expr {[llength $intruders] ? ", such as [lrange $intruders 0 2]" : ""}]"
-# Count the routed segments and vias of a wire on the low layers that reach into the keep-out
-# The decoder walks the wire's paths point by point; each pair of points on one layer is a segment.
+
+# Take a via's shapes at a point when either of its metals lies below TopMetal1
+proc take_via {kind name via x y} {
+    global low_layers
+    if {[$via getBottomLayer] ni $low_layers && [$via getTopLayer] ni $low_layers} return
+    foreach box [$via getBoxes] {
+        take_shape $kind $name [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+    }
+}
+
+# Walk a signal wire's segments, vias and patches; a segment spans its points widened by half its width
 set decoder [odb::dbWireDecoder]
-proc wire_points_inside {wire} {
+proc take_wire {net wire} {
     global low_layers decoder
+    set name [$net getName]
     $decoder begin $wire
-    set inside 0
     set previous ""
+    set width 0
     while {[set opcode [$decoder next]] != 12} {
         switch -- $opcode {
-            0 - 1 - 2 - 3 { set previous "" }
-            4 - 5 - 6 - 7 {
-                set point [lrange [$decoder getPoint] 0 1]
-                if {$opcode in {4 5}} {
-                    if {$opcode == 5} { set point [lrange [$decoder getPoint_ext] 0 1] }
-                    if {$previous eq ""} { set previous $point }
-                    lassign $previous x1 y1
-                    lassign $point x2 y2
-                    if {[$decoder getLayer] in $low_layers && [inside_keepout [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
-                            [expr {max($x1, $x2) + 1}] [expr {max($y1, $y2) + 1}]]} { incr inside }
-                    set previous $point
+            0 - 1 - 2 - 3 {
+                set previous ""
+                set width [[$decoder getLayer] getWidth]
+            }
+            11 { set width [[$decoder getRule] getWidth] }
+            4 - 5 {
+                set point [lrange [if {$opcode == 5} { $decoder getPoint_ext } else { $decoder getPoint }] 0 1]
+                if {$previous eq ""} { set previous $point }
+                lassign $previous x1 y1
+                lassign $point x2 y2
+                set half [expr {$width / 2}]
+                if {[$decoder getLayer] in $low_layers} {
+                    take_shape wires $name [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+                        [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]
+                }
+                set previous $point
+            }
+            6 - 7 {
+                if {$previous ne ""} {
+                    set via [if {$opcode == 6} { $decoder getVia } else { $decoder getTechVia }]
+                    if {$via ne "NULL"} { take_via wires $name $via {*}$previous }
                 }
             }
             8 {
-                # A patch lies at the last point, within a few tracks of it
-                if {$previous ne ""} {
+                if {$previous ne "" && [$decoder getLayer] in $low_layers} {
                     lassign $previous x y
-                    if {[$decoder getLayer] in $low_layers && [inside_keepout $x $y [expr {$x + 1}] [expr {$y + 1}]]} { incr inside }
+                    lassign [$decoder getRect] dx1 dy1 dx2 dy2
+                    take_shape wires $name [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]
                 }
             }
         }
     }
-    return $inside
 }
-set low_layers {}
-foreach name $blocked_layers { lappend low_layers [[ord::get_db_tech] findLayer $name] }
-set supply_inside 0
-set wires_inside 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} {
                 set via [$box getTechVia]
                 if {$via eq "NULL"} { set via [$box getBlockVia] }
-                set layers [list [$via getBottomLayer] [$via getTopLayer]]
-            } else {
-                set layers [list [$box getTechLayer]]
+                if {[$via getBottomLayer] ni $low_layers && [$via getTopLayer] ni $low_layers} continue
+            } elseif {[$box getTechLayer] ni $low_layers} {
+                continue
             }
-            foreach layer $layers {
-                if {$layer in $low_layers && [inside_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { incr supply_inside }
-            }
+            take_box supply [$net getName] $box
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} { incr wires_inside [wire_points_inside $wire] }
+    if {$wire eq "NULL"} continue
+    set box [$wire getBBox]
+    if {$box eq "NULL" || $box eq ""} { take_wire $net $wire; continue }
+    if {[$box xMax] > $corner_x && [$box yMax] > $corner_y && max([$box xMin] - $corner_x, [$box yMin] - $corner_y) < 2 * $fifth} {
+        take_wire $net $wire
+    }
 }
-verdict keepout_supply [expr {$supply_inside == 0}] "$supply_inside supply shapes below TopMetal1 inside"
-verdict keepout_wires [expr {$wires_inside == 0}] "$wires_inside signal wire shapes below TopMetal1 inside"
+if {$free_side > [$core dx]} { set free_side [$core dx] }
+verdict keepout_free [expr {$free_side >= $fifth}] \
+    "[rows_of $free_side] square free below TopMetal1 at the core corner, a fifth is [rows_of $fifth]; nearest $nearest"
+verdict keepout_rows [expr {$inside(rows) == 0}] "$inside(rows) rows inside the fifth"
+verdict keepout_cells [expr {$inside(cells) == 0}] "$inside(cells) instances inside the fifth"
+verdict keepout_supply [expr {$inside(supply) + $inside(fill) + $inside(pins) == 0}] \
+    "$inside(supply) supply shapes, $inside(fill) fill shapes and $inside(pins) pin shapes below TopMetal1 inside the fifth"
+verdict keepout_wires [expr {$inside(wires) == 0}] "$inside(wires) signal wire shapes below TopMetal1 inside the fifth"
 
 # Pad sides as planned, clk_core westmost on the south side
 puts "check_floorplan: pads"

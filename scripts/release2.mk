@@ -166,6 +166,8 @@ r2-early: $(R2_PLACE_DEF)
 	$(SIGNOFF) run signoff/helmsman_r2.toml --early $(R2_PLACE_DEF) --out build/signoff/r2_early
 r2-check-floorplan: $(R2_PLACE_DEF)
 	CHECK_DEF=$(R2_PLACE_DEF) $(VIEW_RUN) scripts/check_floorplan.tcl
+
+# The same check must fail on the placed layout with a turned macro, and with its keep-out one row short of a fifth
 r2-test-check-floorplan: $(R2_PLACE_DEF)
 	@mkdir -p $(R2)/logs $(R2)/tests
 	awk -f tests/cases/turn_macro.awk $(R2_PLACE_DEF) > $(R2)/tests/macro_turned.def
@@ -173,6 +175,20 @@ r2-test-check-floorplan: $(R2_PLACE_DEF)
 	    echo "make: check_floorplan passed a turned macro"; exit 1; fi
 	@grep -q "FAIL macros" $(R2)/logs/test_check_floorplan.log || { echo "make: check_floorplan failed for another reason"; cat $(R2)/logs/test_check_floorplan.log; exit 1; }
 	@echo "make: check_floorplan refused the turned macro, as it should"
+	CASE_DEF=$(R2_PLACE_DEF) CASE_OUTPUT=$(R2)/tests/keepout_shrunk.def $(VIEW_RUN) tests/cases/keepout_shrink.tcl \
+	    > $(R2)/tests/keepout_shrink_case.log 2>&1 || { tail -5 $(R2)/tests/keepout_shrink_case.log; exit 1; }
+	@grep "^keepout_shrink:" $(R2)/tests/keepout_shrink_case.log
+	@if CHECK_DEF=$(R2)/tests/keepout_shrunk.def $(VIEW_RUN) scripts/check_floorplan.tcl > $(R2)/tests/keepout_shrunk.log 2>&1; then \
+	    echo "make: check_floorplan passed a keep-out one row short"; exit 1; fi
+	@for item in keepout_placement_blockage keepout_routing_blockage keepout_free; do \
+	    grep -q "^FAIL $$item: " $(R2)/tests/keepout_shrunk.log || \
+	        { echo "make: check_floorplan did not fail $$item"; grep "^FAIL\|^Error" $(R2)/tests/keepout_shrunk.log; exit 1; }; \
+	done
+	@! grep "^FAIL" $(R2)/tests/keepout_shrunk.log | grep -qv "^FAIL keepout_" || \
+	    { echo "make: check_floorplan failed for another reason"; grep "^FAIL\|^Error" $(R2)/tests/keepout_shrunk.log; exit 1; }
+	@grep "^FAIL" $(R2)/tests/keepout_shrunk.log
+	@echo "make: check_floorplan refused the keep-out one row short, as it should"
+
 $(R2_STAMPS)/equivalence.sums: $(R2_PLACE_DB) $(RTL_LIST) $(RTL_FILES) $(EQ_FILES) FORCE
 	$(stamp)
 $(R2)/equivalence/passed: $(R2_STAMPS)/equivalence.sums
@@ -181,7 +197,7 @@ $(R2)/equivalence/passed: $(R2_STAMPS)/equivalence.sums
 	@tail -2 $(R2)/logs/equivalence.log
 	@touch $@
 r2-equivalence: $(R2)/equivalence/passed
-r2-ci: r2-place r2-timing r2-equivalence r2-early r2-check-floorplan
+r2-ci: r2-place r2-timing r2-equivalence r2-early r2-check-floorplan r2-test-check-floorplan
 .PHONY: r2-timing r2-early r2-check-floorplan r2-test-check-floorplan r2-equivalence r2-ci
 
 # Hand-off views, the project's checks with their failure cases, and the reports beside sign-off

@@ -100,7 +100,7 @@ puts "cts: $split clock gate copies across channels"
 
 # Root buffer
 # The pad's edge slows with its load, so the pad drives one buf_8 at the keep-out's corner and nothing else:
-# about 355 um of wire round the keep-out and the buffer's 8 fF stay under 45 fF.
+# about 360 um of wire round the keep-out and the buffer's 8 fF stay under 45 fF.
 lassign [pad_net clk_core p2c] unused pad_net
 set test_pins {u_sample_clock_mux.u_cell/A1 u_spi_clock_mux.u_cell/A1}
 set core_sinks [clock_sinks $pad_net $test_pins]
