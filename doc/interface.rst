@@ -5,10 +5,7 @@ Helmsman-TWTT is seen from outside through its 38 signal pads and its register p
 document gives every port and every register, with the rules that apply where two requests
 meet on one address or resource. The units behind them are described in the specification.
 
-The interface is that of release 1.1. Release 1.0 differs only in how a ``FRAME_ADJ`` write is
-handled when an adjustment is pending or the clock filter asks for one at about the same time, and
-it has no ``STATUS`` bit 11 or ``IRQ_EN`` bit 11. Release 1.0 can still be built from this
-repository, so every statement on those points names the release it applies to.
+The release notes give what changed at the ports and registers from one release to the next.
 
 Ports
 -----
@@ -74,8 +71,8 @@ outputs the 16 mA output pad. Every output is rated for a 5 pF board load.
    * - ``sts_irq``
      - out
      - ``clk_core``
-     - Interrupt, active high, level, from the ``STATUS`` bits enabled in ``IRQ_EN`` (bits 10:0
-       in release 1.0, bits 11:0 in release 1.1). While ``bist_mode`` is high: BIST done.
+     - Interrupt, active high, level, from the ``STATUS`` bits enabled in ``IRQ_EN`` (bits 11:0).
+       While ``bist_mode`` is high: BIST done.
    * - ``sts_tx_en``
      - out
      - ``adc_clk``
@@ -194,9 +191,8 @@ Reset values apply after ``rst_n``.
        transmit sample was late and dropped. Bit 7 ``twoway`` (W1C): a two-way entry was
        written. Bit 8 ``pps`` (W1C): a PPS edge was time-stamped. Bit 9 ``frame_adj_pending``
        (RO): a frame adjustment, written or made by the clock filter, is not yet applied.
-       Bit 10 ``pps_align_pending`` (RO). Bit 11 ``frame_adj_dropped`` (W1C, release 1.1): a
-       ``FRAME_ADJ`` write was refused because an adjustment was pending. In release 1.0 bit 11
-       reads as 0 and such a write leaves no trace.
+       Bit 10 ``pps_align_pending`` (RO). Bit 11 ``frame_adj_dropped`` (W1C): a
+       ``FRAME_ADJ`` write was refused because an adjustment was pending.
    * - 0x03
      - ``NODE``
      - RW, reset 0. Bits 5:0 ``node_id``, the peer number of this node. Bits 14:8
@@ -214,9 +210,9 @@ Reset values apply after ``rst_n``.
      - ``FRAME_ADJ``
      - RW, reset 0. Bits 7:0, signed samples. A write lengthens (positive) or shortens the last slot
        of the next frame by that many samples, once. ``STATUS.frame_adj_pending`` is set
-       until it has been applied. A write while it is set is refused, and release 1.1 then
-       sets ``STATUS.frame_adj_dropped``. The register reads back the last value written in
-       both releases, which after a refused write is not the adjustment applied. The clock
+       until it has been applied. A write while it is set is refused and sets
+       ``STATUS.frame_adj_dropped``. The register reads back the last value written, which
+       after a refused write is not the adjustment applied. The clock
        filter makes adjustments of one sample itself to follow its steering, and a write
        near one of them is resolved as given under `Where requests meet`_. A write moves
        the node's own time, which the filter then measures as offset. Keep
@@ -288,8 +284,8 @@ Reset values apply after ``rst_n``.
        reports). Bit 8 done, bit 9 running.
    * - 0x29
      - ``IRQ_EN``
-     - RW, reset 0. Bit n enables ``STATUS`` bit n onto ``sts_irq``. Release 1.0 holds bits
-       10:0, and release 1.1 adds bit 11 for ``frame_adj_dropped``.
+     - RW, reset 0. Bits 11:0. Bit n enables ``STATUS`` bit n onto
+       ``sts_irq``.
 
 Measurement ring entries
 ------------------------
@@ -350,7 +346,7 @@ Where requests meet
    * - ``LOOP_GAIN`` or ``ACQ`` write during an update
      - Each field is taken in that update or in the next one.
    * - ``FRAME_ADJ`` write and a pending adjustment
-     - The write is refused in both releases. Release 1.1 sets ``STATUS.frame_adj_dropped``.
+     - The write is refused and sets ``STATUS.frame_adj_dropped``.
    * - ``FRAME_ADJ`` write and a clock filter adjustment
      - Decided by the cycle of the filter's request, as in the table below.
 
@@ -363,28 +359,22 @@ no adjustment pending before it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 12 88
 
    * - *c*
-     - Release 1.0
-     - Release 1.1
+     - Outcome
    * - *t* - 2
-     - The filter's step is applied. The write is refused at *t* + 1 without trace.
      - The filter's step is applied. The write is refused at *t* + 1 and
        ``STATUS.frame_adj_dropped`` is set.
    * - *t* - 1
-     - The filter's step is applied. The write is refused at *t* + 1 without trace.
      - The filter's step is applied. The write is refused at *t* + 1 and
        ``STATUS.frame_adj_dropped`` is set.
    * - *t*
-     - The filter's step is applied. The write is refused at *t* + 1 without trace.
      - The filter's request is cut, and its step is neither applied nor recorded by the
        filter. The written adjustment is applied.
    * - *t* + 1
      - The written adjustment is applied and the filter's request is not taken.
-     - The written adjustment is applied and the filter's request is not taken.
    * - *t* + 2
-     - The written adjustment is pending and the filter's request is not taken.
      - The written adjustment is pending and the filter's request is not taken.
 
 A filter request that is cut or not taken is not held. When that happens in frame *F*, the written
@@ -392,8 +382,6 @@ adjustment is applied to frame *F* + 1, the filter's request in frame *F* + 1 is
 that adjustment is still pending, and its request in frame *F* + 2 is taken, so its step adjusts
 frame *F* + 3. The filter's state is not disturbed by the delay.
 
-In release 1.1 a read of ``STATUS`` that follows a ``FRAME_ADJ`` write already shows whether the
-write was refused. If ``frame_adj_dropped`` is set,
-clear it and write the adjustment again once ``frame_adj_pending`` is 0. Release 1.0 gives no
-means to tell that a write was refused, and ``FRAME_ADJ`` then reads back the value that was
-dropped.
+A read of ``STATUS`` that follows a ``FRAME_ADJ`` write already shows whether the write was
+refused. If ``frame_adj_dropped`` is set, clear it and write the adjustment again once
+``frame_adj_pending`` is 0.

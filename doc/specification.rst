@@ -21,9 +21,8 @@ eight SRAM macros and 56 pads, and its core runs at 137 MHz. The host programs i
 measurements over an SPI port, whose protocol and registers are given with the ports and resets
 in the *Interface* document.
 
-Release 1.1 changes the frame adjustment only. It is made on release 1.0's routed layout by
-rewiring spare cells, and the figures of synthesis and layout in this document are those of
-release 1.0. Where the two releases behave differently, the text names the release.
+The figures of synthesis and layout in this document are those of release 1.0 (R16), and the
+README gives those of the current layout.
 
 Signal and frame format
 =======================
@@ -108,10 +107,8 @@ their frames together. ``FRAME_ADJ`` then lengthens or shortens the last slot of
 a signed number of samples (-128 to +127), once. While the clock filter is enabled it makes such
 adjustments of one sample itself, which keep the frames of nodes with different sample clocks
 aligned. A ``FRAME_ADJ`` write is refused while an adjustment of either kind is pending, and
-release 1.1 records the refusal in ``STATUS.frame_adj_dropped``. A write wins over a filter request
-made in the cycle of its strobe. Release 1.1 lets it win also over a request made one cycle
-earlier, in which the write is decoded. Release 1.0 takes that request and then refuses the write
-without trace. Neither control touches ``sample_count``. Ranges and the carrier phase
+the refusal is recorded in ``STATUS.frame_adj_dropped``. A write wins over a filter request
+made in the cycle of its strobe or one cycle earlier, in which the write is decoded. Neither control touches ``sample_count``. Ranges and the carrier phase
 carried from one of a peer's slots to the next are computed from ``sample_count``, and a frame
 adjustment does not appear in a measurement.
 

@@ -341,7 +341,7 @@ the filter compares *S* with one sample:
 ``filter_adj_req`` pulses in cycle *n* + 3. When ``filter_adj_taken`` is 1 in that cycle, the
 adjustment is outstanding. Otherwise the request is dropped and the next frame decides again.
 The core takes a filter request only while the front end has no adjustment pending and the
-register port raises no ``FRAME_ADJ`` strobe in the same cycle. Release 1.1 also cuts the request
+register port raises no ``FRAME_ADJ`` strobe in the same cycle. The core also cuts the request
 in the cycle in which the register port decodes a ``FRAME_ADJ`` write, which is the cycle before
 the strobe. The cut reaches the front end and ``filter_adj_taken`` alike, so a step is either
 applied and counted or neither. Because the request reaches the sample side early in slot 1, the
@@ -353,7 +353,7 @@ At most one sample is moved every two frames, which is ``code_freq`` / 2 a frame
 0.63 ppm at 20 ms frames and the nominal chip rate). Steering beyond that rate builds up in *S*
 until the hold stops it.
 
-A request that is refused, because a host adjustment is pending or because release 1.1 cuts it
+A request that is refused, because a host adjustment is pending or because the core cuts it
 for a ``FRAME_ADJ`` write, is not held, and *S* keeps the whole sample. Let the cut fall in frame
 *F*. The written adjustment is applied to frame *F* + 1, the decision in frame *F* + 1 meets it
 still pending and is refused too, and the decision in frame *F* + 2 is taken, so the filter's

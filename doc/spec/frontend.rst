@@ -220,14 +220,13 @@ register write is passed on and the filter's request is refused. The filter sees
 end took its request, and it asks only early in slot 1 of a frame, so its adjustment always falls
 on the next frame.
 
-The register port decodes a write one cycle before its strobe. In release 1.0 a filter request in
-the decode cycle is taken, so ``frame_adj_pending`` is already high when the write's strobe comes,
-and the write is refused without trace. Release 1.1 gates the filter's request with the register
-port's ``frame_adj_write`` before it is used. The gated request drives both the request to the
+The register port decodes a write one cycle before its strobe. A filter request in the decode
+cycle would make ``frame_adj_pending`` high before the write's strobe comes, so the core gates the
+filter's request with the register port's ``frame_adj_write`` before it is used. The gated request drives both the request to the
 front end and the filter's ``filter_adj_taken``, so the two always agree on whether the filter's
 step was taken. A request cut in this way is not held, and the filter decides again at its next
-frame. A write whose strobe meets ``frame_adj_pending`` is refused in both releases, and release
-1.1 records the refusal in ``STATUS.frame_adj_dropped``. The outcome for each cycle of the
+frame. A write whose strobe meets ``frame_adj_pending`` is refused, and the refusal is recorded in
+``STATUS.frame_adj_dropped``. The outcome for each cycle of the
 filter's request near a write is given in the *Interface* document, section Where requests meet.
 
 You must keep ``slot_len`` + ``FRAME_ADJ`` - ``int_len`` at 64 or more and ``slot_len`` +

@@ -134,15 +134,15 @@ front end reports the alignment done.
 ``TRACK_MAX`` keeps the largest ``track_latency`` given with a ``track_done`` strobe. A write of any nonzero value
 clears it, and a strobe in the cycle of the clearing write leaves that strobe's latency in the register.
 
-Release 1.1 adds the sticky bit ``frame_adj_dropped`` (``STATUS`` bit 11). It is set in the cycle in which the front
+The sticky bit ``frame_adj_dropped`` (``STATUS`` bit 11) is set in the cycle in which the front
 end refuses a ``FRAME_ADJ`` write, which is a cycle in which ``frame_adj_req`` is high while the front end's
 ``frame_adj_pending`` is high. The flag is set by that same condition, so every refused write is flagged and no other.
 Writing 1 to bit 11 clears it, and a refusal in the cycle of the clearing write sets it again, as for the other sticky
 bits. Of the resets, only ``rst_n`` clears it. ``FRAME_ADJ`` itself still takes the written value, so after a refused
-write it reads back a value that was not applied. Release 1.0 has no such flag and refuses the write without trace.
+write it reads back a value that was not applied.
 
-``sts_irq`` is a register output, high when any ``STATUS`` bit *n* is 1 together with ``IRQ_EN`` bit *n*. Release 1.0
-has bits 10:0 of ``IRQ_EN`` and release 1.1 bits 11:0, all reset to 0 by ``rst_n``. ``sts_irq`` follows a change of
+``sts_irq`` is a register output, high when any ``STATUS`` bit *n* is 1 together with ``IRQ_EN`` bit *n*. ``IRQ_EN``
+has bits 11:0, all reset to 0 by ``rst_n``. ``sts_irq`` follows a change of
 ``STATUS`` or ``IRQ_EN`` one ``clk_core`` cycle later. While the ``bist_mode`` pin is high, ``sts_irq``
 shows ``BIST.done`` instead (see the memory BIST section).
 
@@ -165,9 +165,9 @@ holds the new value.
    * - ``STATUS`` with bit 1 set
      - ``ring_overrun_clear``.
 
-Release 1.1 also brings out ``frame_adj_write``, which is high in the cycle in which a ``FRAME_ADJ`` write is decoded,
+The register file also brings out ``frame_adj_write``, which is high in the cycle in which a ``FRAME_ADJ`` write is decoded,
 the cycle before ``frame_adj_req``. The core uses it to cut a clock filter request made in that cycle (see the front
-end section, Frame adjustment). In release 1.0 the decode stays inside the register file.
+end section, Frame adjustment).
 
 Where requests meet
 -------------------
@@ -189,7 +189,7 @@ Where requests meet
      - A read of ``TIME`` bits 31:0 latches bits 47:32, which every later read of ``TIME`` bits 47:32 returns until
        the next read of bits 31:0. The latch is zero after ``rst_n``.
    * - ``FRAME_ADJ`` write while an adjustment is pending
-     - The front end refuses ``frame_adj_req``. Release 1.1 sets ``STATUS.frame_adj_dropped`` in the same cycle.
+     - The front end refuses ``frame_adj_req``, and ``STATUS.frame_adj_dropped`` is set in the same cycle.
    * - Refused ``FRAME_ADJ`` write and a clear of ``STATUS`` bit 11 in one cycle
-     - Release 1.1 only. The refusal wins and the bit stays set. The case cannot be made at the ports, because the
+     - The refusal wins and the bit stays set. The case cannot be made at the ports, because the
        clear is a second SPI transfer and reaches the core some 290 core cycles after the write.
