@@ -98,6 +98,17 @@ package helmsman_model_pkg;
     return real'($signed(value)) / TWO_POW_16;
   endfunction
 
+  // Carrier frequency word of a rate in cycles a sample, two's complement
+  function automatic logic [31:0] carrier_word(real cycles_per_sample);
+    return 32'(longint'($floor(cycles_per_sample * TWO_POW_32 + 0.5)));
+  endfunction
+
+  // Advance of the accumulated carrier phase over a number of samples, 16.16 cycles modulo 2^32. The
+  // frequency word is signed, so a carrier below zero moves the phase backwards.
+  function automatic logic [31:0] carrier_advance(logic [31:0] frequency, longint samples);
+    return 32'((longint'($signed(frequency)) * samples) >>> 16);
+  endfunction
+
   // Distance on a circle of the given length
   function automatic real wrapped_error(real value, real expected, real length);
     real difference;

@@ -188,6 +188,11 @@ module helmsman_tb;
     check((data & mask) == (expected & mask), $sformatf("%s reads %h, expected %h under mask %h", name, data, expected, mask));
   endtask
 
+  // Time of the capture edge of a bench sample
+  function automatic real sample_edge_time(longint sample);
+    return adc_phase + SAMPLE_PERIOD_NS * real'(sample - 1);
+  endfunction
+
   task automatic wait_samples(input longint count);
     repeat (count) @(posedge adc_clk);
   endtask
@@ -287,6 +292,18 @@ module helmsman_tb;
     pps_in = 0;
   endtask
 
+  // Rise of pps_in that the time base detects at the capture edge of a bench sample
+  task automatic pulse_pps_detected_at(input longint detect_sample, output longint edge_sample);
+    while (now_sample() < detect_sample - PPS_LATENCY - 1) begin
+      @(posedge adc_clk);
+      #5.0;
+    end
+    edge_sample = now_sample();
+    pps_in = 1;
+    #200.0;
+    pps_in = 0;
+  endtask
+
   task automatic read_pps(output longint count);
     logic [31:0] low;
     logic [31:0] high;
@@ -336,12 +353,22 @@ module helmsman_tb;
   endfunction
 
   // A frame adjustment moves every later frame
-  int adjust_frame = 1 << 30;
-  int adjust_samples = 0;
+  int adjusted_frames[$];
+  int adjusted_samples[$];
+
+  function automatic void add_frame_adjustment(int frame, int samples);
+    adjusted_frames.push_back(frame);
+    adjusted_samples.push_back(samples);
+  endfunction
 
   function automatic longint slot_start_of(int frame, int slot);
-    return frame_zero + longint'(frame) * longint'(frame_len()) + longint'(slot * slot_len)
-           + (frame > adjust_frame ? longint'(adjust_samples) : 0);
+    longint start;
+    start = frame_zero + longint'(frame) * longint'(frame_len()) + longint'(slot * slot_len);
+    foreach (adjusted_frames[k]) begin
+      if (frame > adjusted_frames[k])
+        start += longint'(adjusted_samples[k]);
+    end
+    return start;
   endfunction
 
   // Ring readout
@@ -460,7 +487,7 @@ module helmsman_tb;
     signal.slot = peer;
     signal.code_rate = real'(CODE_FREQ_NOMINAL) / TWO_POW_32;
     signal.delay_samples = delay_chips / signal.code_rate;
-    signal.carrier_freq = real'(carr_freq) / TWO_POW_32 + carrier_offset;
+    signal.carrier_freq = real'($signed(carr_freq)) / TWO_POW_32 + carrier_offset;
     if (relative_phase < 0.0)
       relative_phase = random.uniform();
     signal.carrier_phase = relative_phase - signal.carrier_freq * real'(count_base);
@@ -2167,10 +2194,8 @@ module helmsman_tb;
     $display("%t frame: frame %0d adjusted", $realtime, adjusted);
 
     // Frames after the adjusted one start 20 samples later; the peer's frames did not move
-    if (adjusted >= 0) begin
-      adjust_frame = adjusted;
-      adjust_samples = 20;
-    end
+    if (adjusted >= 0)
+      add_frame_adjustment(adjusted, 20);
     wait_samples(7 * frame_len());
     drain_ring();
     while (entries.size() > 0) begin
