@@ -97,7 +97,8 @@
    "+test=frame",
    "+test=lags",
    "+test=search",
-   "+test=unheld"
+   "+test=unheld",
+   "+test=carrier_sign"
   ]
  },
  "spec": "doc/specification.rst",

@@ -2523,6 +2523,82 @@ module helmsman_tb;
     write_ctrl(32'h0);
   endtask
 
+  // Carrier pseudorange below zero. Word 3 of each locked entry must move from frame to frame by
+  // F x N, with F = CARR_FREQ + carr_rate read as a signed number and N the frame length. At
+  // CARR_FREQ = 0 the carrier rate of a peer at 0 Hz settles at small values of either sign, and
+  // a peer a few hundred hertz low keeps it negative. The receive carrier then stays in one sector
+  // through a slot, so the Costas loop wanders by a few tenths of a cycle and the steps are held
+  // to half a cycle, which still shows every whole cycle gained. A nominal carrier below zero
+  // turns the replica through the sectors, so those runs take the usual tolerances.
+  task automatic carrier_sign_run(input logic [31:0] carrier, input int frames, input int settled, input real limit);
+    real offsets[4];
+    real expected;
+    real moved;
+    real error;
+    int steps;
+    logic [31:0] advance;
+    ring_entry_t entry;
+    ring_entry_t previous;
+
+    chip_reset(250.0);
+    adc.clear_peers();
+    entries.delete();
+    foreach (by_peer[p])
+      by_peer[p].delete();
+    configure(4, 512, 384, 1, 1, 1, 64'hD, carrier);
+    configure_tracking(2);
+    start_time_base(32'h0);
+    offsets = '{250.0, 0.0, 0.0, -300.0};
+    $display("%t carrier_sign: CARR_FREQ %h, peers 0, 2 and 3 at %0.0f, %0.0f and %0.0f Hz from it", $realtime, carrier,
+             offsets[0], offsets[2], offsets[3]);
+    void'(add_peer(0, 10.30, offsets[0] / 40.0e6, 9.0, 0.15));
+    void'(add_peer(2, 12.60, offsets[2] / 40.0e6, 9.0, 0.35));
+    void'(add_peer(3, 14.20, offsets[3] / 40.0e6, 9.0, 0.60));
+    wait_until_sample(slot_start_of(frames, 0));
+    drain_ring();
+    sort_entries();
+
+    // Whole tracking check where the loop settles to the usual tolerances
+    if (limit <= carrier_tolerance) begin
+      check_peer_entries(0, settled, -1, $sformatf("carrier_sign at %h, peer 0 at +250 Hz", carrier));
+      check_peer_entries(2, settled, -1, $sformatf("carrier_sign at %h, peer 2 at 0 Hz", carrier));
+      check_peer_entries(3, settled, -1, $sformatf("carrier_sign at %h, peer 3 at -300 Hz", carrier));
+    end
+
+    // Check each step of word 3 against the signed advance over one frame
+    foreach (offsets[p]) begin
+      if (!peer_enable[p])
+        continue;
+      steps = 0;
+      for (int frame = settled + 1; frame < frames; frame++) begin
+        if (!by_peer[p].exists(frame) || !by_peer[p].exists(frame - 1))
+          continue;
+        entry = by_peer[p][frame];
+        previous = by_peer[p][frame - 1];
+        check(entry_locked(entry) && !entry_invalid(entry),
+              $sformatf("carrier_sign: peer %0d not locked in frame %0d: %s", p, frame, entry_text(entry)));
+        advance = carrier_advance(carrier_word(peers[p].carrier_freq), frame_len());
+        moved = signed_16_16(entry.word[3] - previous.word[3]);
+        expected = signed_16_16(advance);
+        error = signed_16_16(entry.word[3] - previous.word[3] - advance);
+        check(error < limit && error > -limit,
+              $sformatf("carrier_sign: CARR_FREQ %h, peer %0d word 3 moved %0.4f cycles from frame %0d to %0d (%h to %h), expected F x N = %0.4f cycles with F signed",
+                        carrier, p, moved, frame - 1, frame, previous.word[3], entry.word[3], expected));
+        steps++;
+      end
+      $display("%t carrier_sign: CARR_FREQ %h, peer %0d, %0d frame steps of word 3 checked", $realtime, carrier, p, steps);
+      check(steps >= frames - settled - 2, $sformatf("carrier_sign: only %0d steps of peer %0d checked", steps, p));
+    end
+    write_ctrl(32'h0);
+  endtask
+
+  task automatic test_carrier_sign();
+    watchdog_ns = 4.0e6;
+    carrier_sign_run(32'h0, 24, 3, 0.5);
+    carrier_sign_run(32'hFF00_0000, 16, 7, carrier_tolerance);
+  endtask
+
+
 
   initial begin
     #(100.0);
@@ -2541,6 +2617,7 @@ module helmsman_tb;
       "unheld": test_unheld();
       "pullin": test_pullin();
       "window": test_window();
+      "carrier_sign": test_carrier_sign();
       default: begin
         $display("bench: unknown test %s", test_name);
         errors++;
