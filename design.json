@@ -98,7 +98,8 @@
    "+test=lags",
    "+test=search",
    "+test=unheld",
-   "+test=carrier_sign"
+   "+test=carrier_sign",
+   "+test=lead_adjust"
   ]
  },
  "spec": "doc/specification.rst",

@@ -2598,6 +2598,61 @@ module helmsman_tb;
     carrier_sign_run(32'hFF00_0000, 16, 7, carrier_tolerance);
   endtask
 
+  // Own slot 0 after a frame whose last slot FRAME_ADJ has shortened or lengthened. The lead must
+  // follow the adjusted slot, so that the burst of the next frame goes out whole and in phase.
+  task automatic lead_adjust_frame(input int adjust, input int write_frame);
+    longint expected_start;
+    int monitor_errors;
+    int found;
+    string name;
+    name = $sformatf("lead_adjust: FRAME_ADJ = %0d", adjust);
+
+    // Write the adjustment after the burst of the write frame
+    wait_until_sample(slot_start_of(write_frame, 1));
+    write_register(REG_STATUS, 32'h40);
+    monitor_errors = dac.errors + dac.idle_errors;
+    $display("%t %s in frame %0d, so that frame %0d ends %0d samples off", $realtime, name, write_frame, write_frame + 1,
+             adjust);
+    write_register(REG_FRAME_ADJ, 32'(adjust) & 32'hFF);
+    add_frame_adjustment(write_frame + 1, adjust);
+
+    // Check the bursts of the two frames after the adjusted one
+    for (int frame = write_frame + 2; frame <= write_frame + 3; frame++) begin
+      expected_start = slot_start_of(frame, 0) + TX_DAC_LATENCY;
+      wait_until_sample(expected_start + int_len + 2 * TX_DAC_LATENCY);
+      found = -1;
+      foreach (dac.burst_starts[k]) begin
+        if (dac.burst_starts[k] == expected_start)
+          found = k;
+      end
+      check(found >= 0, $sformatf("%s: no burst starts at bench sample %0d in own slot 0 of frame %0d, sts_tx_en stayed low",
+                                  name, expected_start, frame));
+      if (found >= 0)
+        check(dac.burst_lengths[found] == int_len,
+              $sformatf("%s: burst of own slot 0 in frame %0d has %0d samples, expected %0d", name, frame,
+                        dac.burst_lengths[found], int_len));
+    end
+    check(dac.errors + dac.idle_errors == monitor_errors,
+          $sformatf("%s: the DAC monitor found %0d bursts or idle samples out of phase after the adjusted frame", name,
+                    dac.errors + dac.idle_errors - monitor_errors));
+    expect_register(REG_STATUS, 32'h40, 32'h0, $sformatf("STATUS.tx_underrun after own slot 0 follows FRAME_ADJ = %0d", adjust));
+    expect_register(REG_STATUS, 32'h200, 32'h0, $sformatf("STATUS.frame_adj_pending after FRAME_ADJ = %0d", adjust));
+  endtask
+
+  // The shortest adjustment leaves the slot a guard of 71 samples; both skip or repeat lead positions
+  task automatic test_lead_adjust();
+    watchdog_ns = 1.0e6;
+    chip_reset(250.0);
+    configure(4, 384, 192, 0, 5, 5, 64'h0, 32'h0100_0000);
+    dac.resume();
+    start_time_base(32'h2);
+    lead_adjust_frame(-121, 1);
+    lead_adjust_frame(21, 5);
+    check(dac.bursts >= 8, $sformatf("lead_adjust: %0d bursts in nine frames", dac.bursts));
+    dac.pause();
+    write_ctrl(32'h0);
+  endtask
+
 
 
   initial begin
@@ -2618,6 +2673,7 @@ module helmsman_tb;
       "pullin": test_pullin();
       "window": test_window();
       "carrier_sign": test_carrier_sign();
+      "lead_adjust": test_lead_adjust();
       default: begin
         $display("bench: unknown test %s", test_name);
         errors++;
