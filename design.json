@@ -99,7 +99,8 @@
    "+test=search",
    "+test=unheld",
    "+test=carrier_sign",
-   "+test=lead_adjust"
+   "+test=lead_adjust",
+   "+test=pps_update"
   ]
  },
  "spec": "doc/specification.rst",

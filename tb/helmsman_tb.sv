@@ -2653,6 +2653,114 @@ module helmsman_tb;
     write_ctrl(32'h0);
   endtask
 
+  // PPS restart detected while slot 0's update runs. The update completes with its record, the
+  // restarted slot 0 is not tracked, and tracking goes on from the next slot that is set up. The
+  // peers align at the same PPS edge. Peer 0's state must still come from the old slot 0, so its
+  // first slot after the restart, in frame 1, is locked and agrees with the model.
+  localparam int PPS_UPDATE_FRAME = 7;
+  localparam int PPS_UPDATE_DELAY = 3;
+
+  task automatic test_pps_update();
+    longint old_start;
+    longint detect;
+    longint edge_sample;
+    longint count;
+    longint start;
+    ring_entry_t entry;
+    ring_entry_t old_entry;
+    bit old_record;
+    bit peer_seen[4];
+    int peer_list[3] = '{0, 1, 3};
+    real error;
+    watchdog_ns = 1.5e6;
+
+    chip_reset(250.0);
+    configure(4, 320, 192, 2, 2, 2, 64'hB, 32'h0100_0000);
+    configure_tracking(2);
+    start_time_base(32'h0);
+    void'(add_peer(0, 10.40, 0.0, 9.0, 0.10));
+    void'(add_peer(1, 12.30, 0.0, 9.0, 0.30));
+    void'(add_peer(3, 11.60, 0.0, 9.0, 0.45));
+
+    // Arm the alignment with the peers locked. The ring is read after the restart only, as
+    // reading it takes longer than the frames.
+    wait_until_sample(slot_start_of(PPS_UPDATE_FRAME - 1, 1));
+    write_ctrl(ctrl | 32'h4);
+    expect_register(REG_STATUS, 32'h400, 32'h400, "STATUS.pps_align_pending before the PPS rise");
+
+    // Rise detected a few samples after the capture of slot 0's last integrated sample
+    old_start = slot_start_of(PPS_UPDATE_FRAME, 0);
+    detect = old_start + int_len - 1 + PPS_UPDATE_DELAY;
+    $display("%t pps_update: PPS rise detected %0d samples after the last integrated sample of slot 0 in frame %0d",
+             $realtime, PPS_UPDATE_DELAY, PPS_UPDATE_FRAME);
+    pulse_pps_detected_at(detect, edge_sample);
+    frame_zero = detect;
+    ctrl = ctrl & ~32'h4;
+    foreach (peer_list[k]) begin
+      peers[peer_list[k]].frame_start = real'(frame_zero);
+      peers[peer_list[k]].last_frame = -1;
+    end
+    #500.0;
+    read_pps(count);
+    check(bench_of_count(count) == detect, $sformatf("pps_update: PPS stamp at bench sample %0d, rise placed for %0d",
+                                                     bench_of_count(count), detect));
+    expect_register(REG_STATUS, 32'h400, 32'h0, "STATUS.pps_align_pending after the PPS rise");
+    read_time(count);
+    check((bench_of_count(count) - frame_zero) % slot_len == 0,
+          $sformatf("pps_update: slot start %0d after the restart at %0d", bench_of_count(count), frame_zero));
+
+    // Read the entries of the old frame and of four frames after the restart
+    wait_until_sample(slot_start_of(4, 0) + slot_len / 2);
+    drain_ring();
+    old_record = 0;
+    peer_seen = '{0, 0, 0, 0};
+    foreach (by_peer[p])
+      by_peer[p].delete();
+    while (entries.size() > 0) begin
+      entry = entries.pop_front();
+      if (entry_kind(entry))
+        continue;
+      start = bench_of_count(longint'(entry.word[1]));
+      if (start == old_start && entry_peer(entry) == 0) begin
+        old_record = 1;
+        old_entry = entry;
+        check(entry_locked(entry) && !entry_invalid(entry),
+              $sformatf("pps_update: record of slot 0 whose update met the restart is not locked: %s", entry_text(entry)));
+      end
+      check(start != frame_zero,
+            $sformatf("pps_update: restarted slot 0 at bench sample %0d was tracked with the set-up of the old slot 0: %s",
+                      frame_zero, entry_text(entry)));
+      if (start < frame_zero)
+        continue;
+      if (entry_frame(entry) == 0 && entry_peer(entry) < 4)
+        peer_seen[entry_peer(entry)] = 1;
+      by_peer[entry_peer(entry)][entry_frame(entry)] = entry;
+    end
+    check(old_record, $sformatf("pps_update: no record of slot 0 at bench sample %0d, whose update met the restart",
+                                old_start));
+    check(peer_seen[1] && peer_seen[3], "pps_update: peers 1 and 3 have no entries in frame 0 after the restart");
+    check(!peer_seen[0], "pps_update: peer 0 has an entry in the restarted frame 0");
+
+    // Carrier phase of peer 0 in frame 1, advanced from the state of the old slot 0 over the samples between them
+    if (old_record && by_peer[0].exists(1)) begin
+      entry = by_peer[0][1];
+      count = slot_start_of(1, 0) - old_start;
+      error = signed_16_16(entry.word[3] - old_entry.word[3] - carrier_advance(carrier_word(peers[0].carrier_freq), count));
+      $display("%t pps_update: peer 0 carrier phase %0.4f cycles off the advance from the old slot 0 to frame 1", $realtime,
+               error);
+      check(error < carrier_tolerance && error > -carrier_tolerance,
+            $sformatf("pps_update: peer 0 carrier phase moved %0.4f cycles from the old slot 0 to frame 1, %0.4f off the %0d samples between them, so its state was written from the restarted slot",
+                      signed_16_16(entry.word[3] - old_entry.word[3]), error, count));
+    end
+    check(by_peer[0].exists(1), "pps_update: no entry of peer 0 in frame 1 after the restart");
+
+    // Peer 0 from frame 1 on, with the state of the old slot 0, and the others from frame 0
+    check_peer_entries(0, 1, -1, "pps_update peer 0 after the restart");
+    check_peer_entries(1, 0, -1, "pps_update peer 1 after the restart");
+    check_peer_entries(3, 0, -1, "pps_update peer 3 after the restart");
+    write_ctrl(32'h0);
+  endtask
+
 
 
   initial begin
@@ -2674,6 +2782,7 @@ module helmsman_tb;
       "window": test_window();
       "carrier_sign": test_carrier_sign();
       "lead_adjust": test_lead_adjust();
+      "pps_update": test_pps_update();
       default: begin
         $display("bench: unknown test %s", test_name);
         errors++;
