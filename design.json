@@ -100,7 +100,8 @@
    "+test=unheld",
    "+test=carrier_sign",
    "+test=lead_adjust",
-   "+test=pps_update"
+   "+test=pps_update",
+   "+test=snap_overrun"
   ]
  },
  "spec": "doc/specification.rst",

@@ -2761,6 +2761,76 @@ module helmsman_tb;
     write_ctrl(32'h0);
   endtask
 
+  // Entry that the writer writes after an entry of the 64-peer ring run, every slot but the own one
+  function automatic longint next_entry_start(ring_entry_t entry);
+    longint start;
+    start = bench_of_count(longint'(entry.word[1])) + longint'(slot_len);
+    if (entry_peer(entry) == 63)
+      start += longint'(slot_len);
+    return start;
+  endfunction
+
+  // Snapshot of entry X at the read pointer, then the writer overwrites X before RING_DATA3 is read
+  // and moves the read pointer to X + 1. The advance of RING_DATA3 must then leave the pointer at
+  // X + 1, which is the next entry read. After the ring has filled, three peers alone are received,
+  // so that the records come 16 slots apart or more and each step lies between two of them.
+  task automatic test_snap_overrun();
+    logic [31:0] pointers;
+    logic [31:0] pointers_after;
+    logic [7:0] snapshot_pointer;
+    ring_entry_t snapshot;
+    ring_entry_t entry;
+    bit seen;
+    watchdog_ns = 3.0e6;
+
+    chip_reset(250.0);
+    configure(65, 256, 192, 64, 9, 9, '1, 32'h0100_0000);
+    configure_tracking(2);
+    write_register(REG_ACQ, acq_value(0, 2));
+    start_time_base(32'h0);
+
+    $display("%t snap_overrun: filling the ring without reading", $realtime);
+    wait_status(1, 1'b1, 2.5e6, seen);
+    check(seen, "snap_overrun: STATUS.ring_overrun within 2.5 ms");
+    write_register(REG_PEER_EN_HI, 32'h0001_0000);
+    write_register(REG_PEER_EN_LO, 32'h0001_0001);
+
+    // Step between two records, right after the overwrite that sets ring_overrun again
+    write_register(REG_STATUS, 32'h2);
+    wait_status(1, 1'b1, 1.0e6, seen);
+    check(seen, "snap_overrun: no record within 1 ms after PEER_EN was cut to three peers");
+    read_register(REG_RING_PTR, pointers);
+    check(pointers[7:0] == pointers[15:8] && !pointers[16], $sformatf("snap_overrun: RING_PTR %h, the ring is not full", pointers));
+    snapshot_pointer = pointers[7:0];
+    read_register(REG_RING_DATA0, snapshot.word[0]);
+    $display("%t snap_overrun: snapshot of entry %0d, RING_PTR %h", $realtime, snapshot_pointer, pointers);
+
+    // The next record overwrites the snapshot's entry and moves the read pointer past it
+    write_register(REG_STATUS, 32'h2);
+    wait_status(1, 1'b1, 1.0e6, seen);
+    check(seen, "snap_overrun: the writer did not overwrite the snapshot's entry within 1 ms");
+    for (int k = 1; k < 4; k++)
+      read_register(7'(REG_RING_DATA0 + k), snapshot.word[k]);
+    read_register(REG_RING_PTR, pointers_after);
+    write_register(REG_PEER_EN_LO, 32'h0);
+    write_register(REG_PEER_EN_HI, 32'h0);
+    $display("%t snap_overrun: RING_PTR %h after the overwrite and RING_DATA3", $realtime, pointers_after);
+    check(bench_of_count(longint'(snapshot.word[1])) == slot_start_of(entry_frame(snapshot), entry_peer(snapshot)),
+          $sformatf("snap_overrun: snapshot words disagree: %s", entry_text(snapshot)));
+    check(pointers_after[15:8] == 8'(snapshot_pointer + 1), $sformatf("snap_overrun: RING_PTR %h, write pointer not at %0d after one record",
+                                                                    pointers_after, 8'(snapshot_pointer + 1)));
+    check(pointers_after[7:0] == 8'(snapshot_pointer + 1),
+          $sformatf("snap_overrun: RING_PTR %h after RING_DATA3, read pointer at %0d, expected %0d: the advance skipped entry %0d, which was never read",
+                    pointers_after, pointers_after[7:0], 8'(snapshot_pointer + 1), 8'(snapshot_pointer + 1)));
+
+    // The next entry read follows the snapshot's
+    read_entry(entry);
+    check(bench_of_count(longint'(entry.word[1])) == next_entry_start(snapshot),
+          $sformatf("snap_overrun: entry after the snapshot's is %s, expected the slot at bench sample %0d after %s",
+                    entry_text(entry), next_entry_start(snapshot), entry_text(snapshot)));
+    write_ctrl(32'h0);
+  endtask
+
 
 
   initial begin
@@ -2783,6 +2853,7 @@ module helmsman_tb;
       "carrier_sign": test_carrier_sign();
       "lead_adjust": test_lead_adjust();
       "pps_update": test_pps_update();
+      "snap_overrun": test_snap_overrun();
       default: begin
         $display("bench: unknown test %s", test_name);
         errors++;
