@@ -101,7 +101,8 @@
    "+test=carrier_sign",
    "+test=lead_adjust",
    "+test=pps_update",
-   "+test=snap_overrun"
+   "+test=snap_overrun",
+   "+test=enable_align"
   ]
  },
  "spec": "doc/specification.rst",

@@ -2831,6 +2831,122 @@ module helmsman_tb;
     write_ctrl(32'h0);
   endtask
 
+  // CTRL write whose register changes at a core edge 9 ns to one core period after a sample clock
+  // edge, well clear of the edges on either side. It returns the bench sample of that sample clock
+  // edge, three edges before the time base starts. With a PPS offset of 0 or more, pps_in rises
+  // 5 ns after the capture edge that many samples after it.
+  task automatic timed_ctrl_write(input logic [31:0] value, input int pps_offset, output longint reference);
+    real period;
+    real change;
+    real margin;
+    real offset;
+    real call;
+    period = core_edge_period();
+    change = core_edge_after($realtime + 3000.0, margin);
+    forever begin
+      offset = change - adc_phase - SAMPLE_PERIOD_NS * $floor((change - adc_phase) / SAMPLE_PERIOD_NS);
+      if (offset >= 9.0 && offset < 9.0 + period)
+        break;
+      change += period;
+    end
+    reference = longint'($floor((change - adc_phase) / SAMPLE_PERIOD_NS)) + 1;
+    call = change - (real'(WRITE_DECODE_EDGE) + 0.5) * period - host.select_lead - 79.0 * host.half_period;
+    check(!host.busy && call > $realtime, "the SPI port is busy when a timed write must start");
+    if (call > $realtime)
+      #(call - $realtime);
+    ctrl = value;
+    fork
+      write_register(REG_CTRL, value);
+      if (pps_offset >= 0) begin
+        #(sample_edge_time(reference + pps_offset) + 5.0 - $realtime);
+        pps_in = 1;
+        #200.0;
+        pps_in = 0;
+      end
+    join
+  endtask
+
+  // Bursts of own slot in a range of frames
+  task automatic check_own_bursts(input int first, input int last, input string name);
+    longint expected_start;
+    bit found;
+    for (int frame = first; frame <= last; frame++) begin
+      expected_start = slot_start_of(frame, own_slot) + TX_DAC_LATENCY;
+      found = 0;
+      foreach (dac.burst_starts[k]) begin
+        if (dac.burst_starts[k] == expected_start)
+          found = 1;
+      end
+      check(found, $sformatf("%s: no burst at bench sample %0d, own slot of frame %0d", name, expected_start, frame));
+    end
+  endtask
+
+  // Enable and a PPS alignment in the same sample. A first start finds the sample in which the
+  // synchronized enable starts the time base, for a write placed in the same phase of the sample
+  // clock. CTRL = 0x07 is then written with pps_in rising one sample period before that enable, so
+  // that the rise is detected in the start's sample. That gives one restart, so pps_align clears,
+  // and the next PPS rise must leave the frames where they are.
+  task automatic test_enable_align();
+    longint reference;
+    longint start;
+    longint count;
+    longint detect;
+    longint edge_sample;
+    int delay;
+    watchdog_ns = 1.0e6;
+
+    chip_reset(250.0);
+    configure(4, 256, 192, 3, 3, 3, 64'h0, 32'h0100_0000);
+
+    // Find the start of a timed enable
+    timed_ctrl_write(32'h1, -1, reference);
+    measure_count_base();
+    read_time(count);
+    start = bench_of_count(count);
+    frame_zero = start - longint'(slot_len) * longint'($floor(real'(start - reference - 3) / real'(slot_len) + 0.5));
+    delay = int'(frame_zero - reference);
+    $display("%t enable_align: a timed enable starts the time base %0d samples after the sample clock edge before it",
+             $realtime, delay);
+    write_ctrl(32'h0);
+    wait_samples(64);
+
+    // Enable and alignment together, with the rise detected in the start's sample
+    dac.resume();
+    timed_ctrl_write(32'h7, delay - 3, reference);
+    frame_zero = reference + delay;
+    #500.0;
+    $display("%t enable_align: CTRL = 07 with the PPS rise detected at the start, bench sample %0d", $realtime, frame_zero);
+    read_pps(count);
+    check(bench_of_count(count) == frame_zero, $sformatf("enable_align: PPS stamp at bench sample %0d, the enable's start at %0d",
+                                                         bench_of_count(count), frame_zero));
+    read_time(count);
+    check((bench_of_count(count) - frame_zero) % slot_len == 0,
+          $sformatf("enable_align: slot start at bench sample %0d, frame 0 not at the start's sample %0d", bench_of_count(count),
+                    frame_zero));
+    expect_register(REG_CTRL, 32'hFF, 32'h03, "enable_align: CTRL after an enable and a PPS alignment in the same sample (pps_align clears)");
+    expect_register(REG_STATUS, 32'h400, 32'h0, "enable_align: STATUS.pps_align_pending after an enable and a PPS alignment in the same sample");
+    ctrl = 32'h3;
+    wait_until_sample(slot_start_of(1, own_slot) + int_len + 2 * TX_DAC_LATENCY);
+    check_own_bursts(0, 1, "enable_align: bursts after the start");
+
+    // Next PPS rise in the middle of slot 1
+    detect = slot_start_of(2, 1) + slot_len / 2;
+    pulse_pps_detected_at(detect, edge_sample);
+    #500.0;
+    read_pps(count);
+    check(bench_of_count(count) == detect, $sformatf("enable_align: second PPS stamp at bench sample %0d, rise placed for %0d",
+                                                     bench_of_count(count), detect));
+    read_time(count);
+    check((bench_of_count(count) - frame_zero) % slot_len == 0,
+          $sformatf("enable_align: slot start at bench sample %0d after the next PPS rise at %0d, off the frames that started at %0d: the time base restarted",
+                    bench_of_count(count), detect, frame_zero));
+    expect_register(REG_CTRL, 32'hFF, 32'h03, "enable_align: CTRL after the next PPS rise");
+    wait_until_sample(slot_start_of(4, own_slot) + int_len + 2 * TX_DAC_LATENCY);
+    check_own_bursts(2, 4, "enable_align: bursts after the next PPS rise");
+    expect_register(REG_STATUS, 32'h41, 32'h0, "enable_align: STATUS.time_lost and tx_underrun");
+    dac.pause();
+    write_ctrl(32'h0);
+  endtask
 
 
   initial begin
@@ -2854,6 +2970,7 @@ module helmsman_tb;
       "lead_adjust": test_lead_adjust();
       "pps_update": test_pps_update();
       "snap_overrun": test_snap_overrun();
+      "enable_align": test_enable_align();
       default: begin
         $display("bench: unknown test %s", test_name);
         errors++;
