@@ -127,9 +127,43 @@ $(R2_REPORTS)/hold_classes_%.txt: $(R2_FINAL_SPEF) scripts/hold_classes.tcl
 	HOLD_LAYOUT=$(R2)/fill/helmsman_chip.odb HOLD_SPEF=$(R2_FINAL)/helmsman_chip.fast.spef HOLD_MODE=$* HOLD_OUTPUT=$@ \
 	    $(PNR_TOOL) -exit -no_splash -threads 4 scripts/hold_classes.tcl > $(R2_REPORTS)/hold_classes_$*.log 2>&1 || \
 	    { tail -5 $(R2_REPORTS)/hold_classes_$*.log; exit 1; }
-r2-clock-report: $(R2_CLOCK_RUNS) $(R2_REPORTS)/hold_classes_capture.txt
+r2-clock-report: $(R2_CLOCK_RUNS) $(R2_REPORTS)/hold_classes_capture.txt scripts/check_targets.py
 	@grep -h "^clock_targets:" $(R2_CLOCK_RUNS)
 	@cat $(R2_REPORTS)/hold_classes_capture.txt
+	@status=0; scripts/check_targets.py clock $(R2_CLOCK_RUNS) || status=1; \
+	    scripts/check_targets.py hold $(R2_REPORTS)/hold_classes_capture.txt || status=1; exit $$status
+
+# The verdicts must refuse copies of the reports doctored past each limit, and a report without its skew line
+R2_REPORT_TESTS := $(R2_REPORTS)/tests
+r2-test-clock-report: $(R2_CLOCK_RUNS) $(R2_REPORTS)/hold_classes_capture.txt scripts/check_targets.py
+	@rm -rf $(R2_REPORT_TESTS)/clock && mkdir -p $(R2_REPORT_TESTS)/clock/cut
+	cp $(R2_CLOCK_RUNS) $(R2_REPORT_TESTS)/clock/
+	sed -i 's/^\(clock_targets: core insertion from root .* max \)[0-9.]* ns$$/\13.001 ns/' $(R2_REPORT_TESTS)/clock/clock_targets_slow_func.txt
+	sed -i 's/^\(clock_targets: core insertion from port .* max \)[0-9.]* ns$$/\15.501 ns/' $(R2_REPORT_TESTS)/clock/clock_targets_slow_shift.txt
+	sed -i 's/^\(clock_targets: core skew [0-9]* registers \)[0-9.]* ns$$/\10.276 ns/' $(R2_REPORT_TESTS)/clock/clock_targets_slow_capture.txt
+	sed 's/^\(hold_classes: total *\)[0-9]*/\12001/' $(R2_REPORTS)/hold_classes_capture.txt > $(R2_REPORT_TESTS)/clock/hold_classes_capture.txt
+	@if scripts/check_targets.py clock $(addprefix $(R2_REPORT_TESTS)/clock/,$(notdir $(R2_CLOCK_RUNS))) > $(R2_REPORT_TESTS)/clock/clock.log; then \
+	    echo "make: check_targets passed clock reports past their limits"; exit 1; fi
+	@grep -q "^FAIL clock_insertion_root slow func: 3.001 ns" $(R2_REPORT_TESTS)/clock/clock.log && \
+	    grep -q "^FAIL clock_insertion_pad slow shift: 5.501 ns" $(R2_REPORT_TESTS)/clock/clock.log && \
+	    grep -q "^FAIL clock_skew slow capture: 0.276 ns" $(R2_REPORT_TESTS)/clock/clock.log && \
+	    test $$(grep -c "^FAIL" $(R2_REPORT_TESTS)/clock/clock.log) -eq 3 || \
+	    { echo "make: check_targets failed the clock reports for another reason"; cat $(R2_REPORT_TESTS)/clock/clock.log; exit 1; }
+	@grep "^FAIL" $(R2_REPORT_TESTS)/clock/clock.log
+	@if scripts/check_targets.py hold $(R2_REPORT_TESTS)/clock/hold_classes_capture.txt > $(R2_REPORT_TESTS)/clock/hold.log; then \
+	    echo "make: check_targets passed 2,001 hold cells"; exit 1; fi
+	@grep -q "^FAIL hold_cells: 2001 hold cells" $(R2_REPORT_TESTS)/clock/hold.log || \
+	    { echo "make: check_targets failed the hold cells for another reason"; cat $(R2_REPORT_TESTS)/clock/hold.log; exit 1; }
+	@grep "^FAIL" $(R2_REPORT_TESTS)/clock/hold.log
+	cp $(R2_CLOCK_RUNS) $(R2_REPORT_TESTS)/clock/cut/
+	sed -i '/^clock_targets: core skew /d' $(R2_REPORT_TESTS)/clock/cut/clock_targets_slow_func.txt
+	@if scripts/check_targets.py clock $(addprefix $(R2_REPORT_TESTS)/clock/cut/,$(notdir $(R2_CLOCK_RUNS))) > $(R2_REPORT_TESTS)/clock/cut.log; then \
+	    echo "make: check_targets passed a report without its skew line"; exit 1; fi
+	@grep -q "^FAIL clock_report: 0 core skew lines in .*clock_targets_slow_func.txt" $(R2_REPORT_TESTS)/clock/cut.log && \
+	    grep -q "^FAIL clock_report: no func report" $(R2_REPORT_TESTS)/clock/cut.log || \
+	    { echo "make: check_targets failed the cut report for another reason"; cat $(R2_REPORT_TESTS)/clock/cut.log; exit 1; }
+	@grep "^FAIL" $(R2_REPORT_TESTS)/clock/cut.log
+	@echo "make: check_targets refused the late clock, the skew, the hold cells and the cut report, as it should"
 # Sign-off DRC of the merged GDS with the kit's extra rules
 R2_DRC_EXTRA := build/drc_extra_r2
 r2-drc-extra: $(R2_FINAL_DB)
@@ -155,7 +189,7 @@ r2-power-estimate: $(R2_FINAL_SPEF)
 .PHONY: r2-power-estimate
 
 r2-layout: $(R2_FINAL_DB) $(R2_FINAL_SPEF) $(R2_FINAL)/helmsman_chip.png
-.PHONY: r2-clock-report r2-layout
+.PHONY: r2-clock-report r2-test-clock-report r2-layout
 
 # Placed timing, the early run, equivalence and the floorplan check, as continuous integration runs them
 $(R2)/timing/place_%.txt: $(R2_PLACE_DB) $(FLOW_COMMON) flow/timing.tcl $(SDC_FILES)
@@ -221,6 +255,8 @@ r2-bist-timed: $(R2_FINAL_DB)
 	    BIST_NETLIST=$(R2)/eco/helmsman_chip.v BIST_DEF=$(R2_FINAL_DEF)
 r2-fill-rc-report: r2-handoff
 	$(MAKE) --no-print-directory fill-rc-report $(R2_HANDOFF_VARS) FILL_RC=build/fill_rc_r2
+r2-test-fill-rc-report: r2-handoff
+	$(MAKE) --no-print-directory test-fill-rc-report $(R2_HANDOFF_VARS) FILL_RC=build/fill_rc_r2
 
 # Flow's slack against sign-off's on the 100 worst paths of each mode at each corner, from the sign-off run's SPEF
 R2_SIGNOFF_SPEF := build/signoff/helmsman_r2/parasitics
@@ -234,9 +270,25 @@ $(R2_REPORTS)/correlation_%.txt: $(R2_FINAL_SPEF) scripts/correlation.tcl
 	    CORRELATION_SIGNOFF_SPEF=$(R2_SIGNOFF_SPEF)/$(if $(filter slow,$(word 1,$(subst _, ,$*))),slow_1p08V_125C,fast_1p32V_m40C).spef \
 	    $(PNR_TOOL) -exit -no_splash -threads 4 scripts/correlation.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
 	@mv $@.new $@
-r2-correlation: $(R2_CORRELATION_RUNS)
+r2-correlation: $(R2_CORRELATION_RUNS) scripts/check_targets.py
 	@grep -h "^correlation:" $(R2_CORRELATION_RUNS)
-.PHONY: r2-correlation
+	scripts/check_targets.py correlation $(R2_CORRELATION_RUNS)
+
+# The verdict must refuse a setup difference and a hold difference past their limits
+r2-test-correlation: $(R2_CORRELATION_RUNS) scripts/check_targets.py
+	@rm -rf $(R2_REPORT_TESTS)/correlation && mkdir -p $(R2_REPORT_TESTS)/correlation
+	cp $(R2_CORRELATION_RUNS) $(R2_REPORT_TESTS)/correlation/
+	sed -i 's/^\(correlation: func slow setup worst_diff=\)[0-9.]*/\10.0210/' $(R2_REPORT_TESTS)/correlation/correlation_slow_func.txt
+	sed -i 's/^\(correlation: shift fast .* hold worst_diff=\)[0-9.]*/\10.0110/' $(R2_REPORT_TESTS)/correlation/correlation_fast_shift.txt
+	@if scripts/check_targets.py correlation $(addprefix $(R2_REPORT_TESTS)/correlation/,$(notdir $(R2_CORRELATION_RUNS))) \
+	    > $(R2_REPORT_TESTS)/correlation/correlation.log; then echo "make: check_targets passed differences past their limits"; exit 1; fi
+	@grep -q "^FAIL correlation func slow setup: 0.0210 ns" $(R2_REPORT_TESTS)/correlation/correlation.log && \
+	    grep -q "^FAIL correlation shift fast hold: 0.0110 ns" $(R2_REPORT_TESTS)/correlation/correlation.log && \
+	    test $$(grep -c "^FAIL" $(R2_REPORT_TESTS)/correlation/correlation.log) -eq 2 || \
+	    { echo "make: check_targets failed the correlation for another reason"; cat $(R2_REPORT_TESTS)/correlation/correlation.log; exit 1; }
+	@grep "^FAIL" $(R2_REPORT_TESTS)/correlation/correlation.log
+	@echo "make: check_targets refused the setup and hold differences, as it should"
+.PHONY: r2-correlation r2-test-correlation
 
 # Proofs against the RTL: its synthesis in full, which sign-off's own comparison leaves to random simulation at 47
 # points of the tracking multiplier, the netlist that the layout starts from, and the routed netlist
@@ -277,6 +329,8 @@ r2-signoff: r2-layout
 	$(MAKE) r2-handoff
 	$(SIGNOFF) run signoff/helmsman_r2.toml --out build/signoff/helmsman_r2 -j 8 $(SIGNOFF_ARGS) | tee build/signoff_r2_run.log
 	@! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/signoff_r2_run.log
-	$(MAKE) -k r2-checks r2-test-checks r2-equivalence-synth r2-test-equivalence-synth r2-ir-report r2-bist-timed r2-fill-rc-report r2-clock-report r2-correlation \
+	$(MAKE) -k r2-checks r2-test-checks r2-equivalence-synth r2-test-equivalence-synth r2-ir-report r2-bist-timed \
+	    r2-fill-rc-report r2-test-fill-rc-report r2-clock-report r2-test-clock-report r2-correlation r2-test-correlation \
 	    regression test-regression bench-window test-bench-window r2-equivalence-final
-.PHONY: r2-handoff r2-handoff-docs r2-checks r2-test-checks r2-ir-report r2-bist-timed r2-fill-rc-report r2-equivalence-synth r2-signoff
+.PHONY: r2-handoff r2-handoff-docs r2-checks r2-test-checks r2-ir-report r2-bist-timed r2-fill-rc-report r2-test-fill-rc-report \
+    r2-equivalence-synth r2-signoff
