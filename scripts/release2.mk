@@ -244,6 +244,7 @@ r2-handoff: $(R2_FINAL_DB) $(R2_FINAL_SPEF)
 r2-handoff-docs: r2-handoff
 	@mkdir -p doc/handoff/r2
 	cp $(R2_HANDOFF)/scan_chains.txt $(R2_HANDOFF)/manifest.txt $(R2_HANDOFF)/spares/spares.txt doc/handoff/r2/
+	cp $(R2_HANDOFF)/keepout.txt $(R2_HANDOFF)/pads.txt doc/handoff/
 r2-checks: $(R2_FINAL_DB) $(R2_FINAL_SPEF)
 	$(MAKE) --no-print-directory checks $(R2_CHECK_VARS)
 r2-test-checks: $(R2_FINAL_DB) $(R2_FINAL_SPEF)

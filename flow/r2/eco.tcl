@@ -180,8 +180,24 @@ size_clock_buffers $clock_buffers 0.2 {}
 
 # Repeat the far loads of buf_16 clock nets
 # In R27 a buf_16 drove six gates and two SRAM clock buffers up to 890 um away, and the nearer buffer saw 0.295 to
-# 0.307 ns at the slow corner, against the constraints' 0.3 ns. Far loads that lie on opposite sides are left
-# alone, because one repeater between them left one load at 0.54 ns in a trial.
+# 0.307 ns at the slow corner, against the constraints' 0.3 ns. Far loads that lie close together get a buf_8
+# repeater at their centroid. Far loads that lie on opposite sides are split along their longer side into groups
+# that each lie within a quarter of the reach of their centroid, and each group gets a copy of the buf_16 beside
+# it, fed from the same net. In trials one repeater between such loads left one load at 0.54 ns, a repeater for
+# each group made their branch the latest of the chip by 0.1 ns, which the evening of branches then spread to the
+# rest, and copies placed halfway to their groups made every branch of their parent 0.04 ns later. With groups
+# within half the reach, a copy that drove two SRAM clock buffers 325 um apart left the farther at 0.305 ns.
+proc far_groups {points reach} {
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set centroid [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set spread [tcl::mathfunc::max {*}[lmap x $xs y $ys { expr {abs($x - [lindex $centroid 0]) + abs($y - [lindex $centroid 1])} }]]
+    if {$spread <= $reach / 4.0 || [llength $points] == 1} { return [list [list $points $centroid $spread]] }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    concat [far_groups [lrange $sorted 0 [expr {$half - 1}]] $reach] [far_groups [lrange $sorted $half end] $reach]
+}
 proc repeat_far_loads {pattern limit} {
     set block [ord::get_db_block]
     set repeated 0
@@ -201,32 +217,44 @@ proc repeat_far_loads {pattern limit} {
         set distances [lmap iterm $loads { lassign [pin_point $iterm] x y; expr {abs($x - $x0) + abs($y - $y0)} }]
         set reach [expr {[tcl::mathfunc::max {*}$distances] / 2.0}]
         set far {}
-        set xs {}
-        set ys {}
         foreach iterm $loads distance $distances {
             if {$distance <= $reach} continue
-            lappend far [get_pins [$iterm getName /]]
             lassign [pin_point $iterm] x y
-            lappend xs $x
-            lappend ys $y
+            lappend far [list $iterm $x $y]
         }
         if {![llength $far] || [llength $far] == [llength $loads]} {
             puts [format "eco: %s drives %.3f ns and has no far loads apart from near ones" [$inst getName] $worst]
             continue
         }
-        set point [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        set spread [tcl::mathfunc::max {*}[lmap x $xs y $ys { expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])} }]]
-        if {$spread > $reach / 2.0} {
-            puts [format "eco: %s drives %.3f ns, but its far loads lie %.0f um apart from their centroid" [$inst getName] $worst $spread]
+        set groups [far_groups $far $reach]
+        if {[llength $groups] == 1} {
+            lassign [lindex $groups 0] members point
+            set pins [lmap member $members { get_pins [[lindex $member 0] getName /] }]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $point \
+                -buffer_name [$inst getName]_far -net_name [$inst getName]_far
+            puts [format "eco: %s drives %.3f ns, %d of its %d loads beyond %.0f um repeated at %.0f %.0f" \
+                      [$inst getName] $worst [llength $members] [llength $loads] $reach {*}$point]
+            incr repeated
             continue
         }
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location $point \
-            -buffer_name [$inst getName]_far -net_name [$inst getName]_far
-        puts [format "eco: %s drives %.3f ns, %d of its %d loads beyond %.0f um repeated at %.0f %.0f" \
-                  [$inst getName] $worst [llength $far] [llength $loads] $reach {*}$point]
+        set input [[$inst findITerm A] getNet]
+        foreach group $groups index [lsearch -all $groups *] {
+            lassign $group members point spread
+            set output [clock_buffer [$inst getName]_split$index sg13g2_buf_16 [list $x0 $y0] $input]
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            puts [format "eco: %s drives %.3f ns, %d of its %d loads beyond %.0f um, within %.0f um of %.0f %.0f, split onto a copy" \
+                      [$inst getName] $worst [llength $members] [llength $loads] $reach $spread {*}$point]
+        }
+        foreach changed [list $net $input] {
+            if {[$changed getWire] ne "NULL"} { odb::dbWire_destroy [$changed getWire] }
+        }
         incr repeated
     }
-    puts "eco: $repeated clock nets repeated"
+    puts "eco: $repeated clock nets repeated or split"
 }
 repeat_far_loads $clock_buffers 0.25
 
@@ -240,7 +268,7 @@ foreach {point net} [find_taps {core_tree[01]+_tap}] {
         if {[$iterm isOutputSignal]} { lappend branches [[$iterm getInst] getName]/A $net }
     }
 }
-foreach {point net} [find_taps {core_tree[01]+_gates_[0-9]+}] {
+foreach {point net} [find_taps {core_tree[01]+_gates_[0-9]+(_split[0-9]+)?}] {
     foreach iterm [nets_below $net] {
         set inst [$iterm getInst]
         switch -glob [[$inst getMaster] getName] {
@@ -351,7 +379,7 @@ proc trim_branches {branches root ceiling} {
 trim_branches $branches $core_root $insertion_ceiling
 
 even_out [find_taps {sample_tap_(west|east)}] {}
-set core_taps [find_taps {core_tree[01]+_(tap|gates_[0-9]+)}]
+set core_taps [find_taps {core_tree[01]+_(tap|gates_[0-9]+(_split[0-9]+)?)}]
 # Pad the test feeds up to the ceiling at most
 # In R27 the sample domain's FIFO trees ended 3.05 ns after the core root in shift and capture. Under test the
 # mux passes clk_core from A1, and its registers see A1's arrival, the mux and the tree behind it.
