@@ -237,7 +237,31 @@ proc repeat_far_loads {pattern limit} {
             incr repeated
             continue
         }
+        # Merge the nearest groups while the copies would take the input net past the kit's fanout of eight
         set input [[$inst findITerm A] getNet]
+        set room [expr {8 - [llength [lmap iterm [$input getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]}]
+        while {[llength $groups] > max($room, 1)} {
+            set best {}
+            for {set first 0} {$first < [llength $groups]} {incr first} {
+                for {set second [expr {$first + 1}]} {$second < [llength $groups]} {incr second} {
+                    lassign [lindex $groups $first 1] x1 y1
+                    lassign [lindex $groups $second 1] x2 y2
+                    set distance [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $first $second] }
+                }
+            }
+            lassign $best distance first second
+            set members [concat [lindex $groups $first 0] [lindex $groups $second 0]]
+            set xs [lmap member $members { lindex $member 1 }]
+            set ys [lmap member $members { lindex $member 2 }]
+            set centroid [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+            set spread [tcl::mathfunc::max {*}[lmap x $xs y $ys { expr {abs($x - [lindex $centroid 0]) + abs($y - [lindex $centroid 1])} }]]
+            set groups [lreplace [lreplace $groups $second $second] $first $first [list $members $centroid $spread]]
+        }
+        if {$room < 1} {
+            puts [format "eco: %s drives %.3f ns, but its input net has no room for a copy" [$inst getName] $worst]
+            continue
+        }
         foreach group $groups index [lsearch -all $groups *] {
             lassign $group members point spread
             set output [clock_buffer [$inst getName]_split$index sg13g2_buf_16 [list $x0 $y0] $input]
