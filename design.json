@@ -86,23 +86,18 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=smoke",
+   "+test=smoke,enable_align",
    "+test=resets +seed=1",
    "+test=bist",
-   "+test=ring",
+   "+test=ring,snap_overrun",
    "+test=workload",
-   "+test=track",
+   "+test=track,carrier_sign",
    "+test=twoway",
    "+test=steer",
-   "+test=frame",
-   "+test=lags",
+   "+test=frame,lead_adjust",
+   "+test=lags,pps_update",
    "+test=search",
-   "+test=unheld",
-   "+test=carrier_sign",
-   "+test=lead_adjust",
-   "+test=pps_update",
-   "+test=snap_overrun",
-   "+test=enable_align"
+   "+test=unheld"
   ]
  },
  "spec": "doc/specification.rst",

@@ -9,6 +9,7 @@ module helmsman_tb;
 
   // Run options
   string test_name;
+  string first_name;
   int seed;
   real core_period;
   random_source random;
@@ -110,7 +111,8 @@ module helmsman_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 7.299;
-    random = new(longint'(seed) * 1000 + longint'(test_name.len()));
+    first_name = first_test(test_name);
+    random = new(longint'(seed) * 1000 + longint'(first_name.len()));
     adc_phase = 1.0 + 20.0 * random.uniform();
     core_phase = 1.0 + 5.0 * random.uniform();
     adc.reseed(longint'(seed));
@@ -161,10 +163,11 @@ module helmsman_tb;
 
   // Watchdog in simulated time
   real watchdog_ns = 20.0e6;
+  real watchdog_start = 0.0;
 
   initial begin
     #1;
-    while ($realtime < watchdog_ns)
+    while ($realtime - watchdog_start < watchdog_ns)
       #(1.0e5);
     $display("%t watchdog: test %s did not finish", $realtime, test_name);
     $display("BENCH FAIL");
@@ -2949,33 +2952,65 @@ module helmsman_tb;
   endtask
 
 
-  initial begin
-    #(100.0);
-    case (test_name)
-      "smoke": test_smoke();
-      "resets": test_resets();
-      "bist": test_bist();
-      "ring": test_ring();
-      "workload": test_workload();
-      "track": test_track();
-      "twoway": test_twoway();
-      "steer": test_steer();
-      "frame": test_frame();
-      "lags": test_lags();
-      "search": test_search();
-      "unheld": test_unheld();
-      "pullin": test_pullin();
-      "window": test_window();
-      "carrier_sign": test_carrier_sign();
-      "lead_adjust": test_lead_adjust();
-      "pps_update": test_pps_update();
-      "snap_overrun": test_snap_overrun();
-      "enable_align": test_enable_align();
-      default: begin
-        $display("bench: unknown test %s", test_name);
-        errors++;
+  // Tests of one run, in the order given
+  function automatic string first_test(string names);
+    int last = names.len() - 1;
+    for (int k = names.len() - 1; k >= 0; k--) begin
+      if (names[k] == ",")
+        last = k - 1;
+    end
+    return names.substr(0, last);
+  endfunction
+
+  function automatic void split_tests(string names, ref string tests[$]);
+    int start = 0;
+    for (int k = 0; k <= names.len(); k++) begin
+      if (k == names.len() || names[k] == ",") begin
+        tests.push_back(names.substr(start, k - 1));
+        start = k + 1;
       end
-    endcase
+    end
+  endfunction
+
+  // Run each test of the list from a reset of the chip, with the bench's frame and peer state cleared
+  initial begin
+    string tests[$];
+    #(100.0);
+    split_tests(test_name, tests);
+    foreach (tests[t]) begin
+      if (t > 0) begin
+        $display("%t bench: next test %s", $realtime, tests[t]);
+        adjusted_frames.delete();
+        adjusted_samples.delete();
+        adc.clear_peers();
+      end
+      watchdog_start = $realtime;
+      case (tests[t])
+        "smoke": test_smoke();
+        "resets": test_resets();
+        "bist": test_bist();
+        "ring": test_ring();
+        "workload": test_workload();
+        "track": test_track();
+        "twoway": test_twoway();
+        "steer": test_steer();
+        "frame": test_frame();
+        "lags": test_lags();
+        "search": test_search();
+        "unheld": test_unheld();
+        "pullin": test_pullin();
+        "window": test_window();
+        "carrier_sign": test_carrier_sign();
+        "lead_adjust": test_lead_adjust();
+        "pps_update": test_pps_update();
+        "snap_overrun": test_snap_overrun();
+        "enable_align": test_enable_align();
+        default: begin
+          $display("bench: unknown test %s", tests[t]);
+          errors++;
+        end
+      endcase
+    end
     finish();
   end
 
