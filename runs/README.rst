@@ -319,3 +319,13 @@ paths, the cause and the fix.
      - 0
      - as R29, 37.90 mW, IR 0.24%
      - r30_closing.rst
+   * - R31
+     - effcedb
+     - release 2.1: five functional repairs, keep-out of 95 rows, laid out again, clock ECO trials A to F, sign-off figure checks with ``--record``
+     - +0.795 (sign-off)
+     - 0
+     - +0.087 (sign-off, fast)
+     - 0
+     - 0 router violations
+     - 1.209 mm2 of cells, 38.35 mW
+     - r31_repairs.rst

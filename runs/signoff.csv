@@ -31,16 +31,16 @@ helmsman_eco1,timed_endpoints,129033
 helmsman_eco1,wire_length_um,4.17333e+06
 helmsman_r2,bench_correlated_pct,100
 helmsman_r2,bench_track_latency_cycles,95
-helmsman_r2,cell_area_um2,1.20939e+06
+helmsman_r2,cell_area_um2,1.20926e+06
 helmsman_r2,core_area_um2,3.18323e+06
 helmsman_r2,die_area_um2,6.2997e+06
-helmsman_r2,excepted_endpoints,43425
+helmsman_r2,excepted_endpoints,43775
 helmsman_r2,exceptions,20
-helmsman_r2,hold_slack_ns,0.087052
+helmsman_r2,hold_slack_ns,0.086736
 helmsman_r2,max_delays_ns,61.897
 helmsman_r2,period_ns,7.299
-helmsman_r2,power_mw,37.9022
-helmsman_r2,setup_slack_ns,0.385459
-helmsman_r2,synth_cells,45558
-helmsman_r2,timed_endpoints,129061
-helmsman_r2,wire_length_um,4.44359e+06
+helmsman_r2,power_mw,38.346
+helmsman_r2,setup_slack_ns,0.794578
+helmsman_r2,synth_cells,45747
+helmsman_r2,timed_endpoints,130063
+helmsman_r2,wire_length_um,4.40472e+06
