@@ -11,18 +11,11 @@ floorplan and modes in the *Specification*.
 Design status
 -------------
 
-The chip is routed, filled and merged, and is not signed off. Release 1.1, the one to integrate,
-is release 1.0's layout with a metal-only ECO that fixes a lost ``FRAME_ADJ`` write and flags a
-refused one. Pads, cells, their places and every layer outside Metal1 to Metal5 and their vias are
-release 1.0's, so the floorplan, keep-out, supplies and pad order below hold for both releases.
-The closing run of the sign-off command (R19) passes every check of both releases but the
-electrical check's slew on the output bond pads, which stands in ``signoff/pending`` as a fault of
-the command, and the README lists what is open. The RTL is frozen, and the die size and keep-out
-are derived from its placed design. At the peak workload the chip draws 39.0 mW at the typical
-corner, and the static drop is 0.22% on ``VDD`` and 0.19% on ``VSS`` (R16, R17).
-
-Release 2.0 lays out release 1.1's function again to take back power and area. It keeps the
-footprint, pads and pins described here, and section Release 2.0 below gives what changes for you.
+The chip is routed, filled and merged, and is not signed off. Release 2.1 is the one to integrate.
+It is the current RTL, with five functional repairs over release 2.0, laid out by release 2.0's
+flow with a keep-out of a full fifth of the core. The README lists its figures and what is open,
+and section Release 2.1 below gives what changes for you against releases 1.1 and 2.0. At the
+peak workload the chip draws 38.35 mW at the typical corner (R31).
 
 Supplies and pads
 -----------------
@@ -175,7 +168,7 @@ Program the chip in this order, with ``CTRL.enable`` at 0 until the last two ste
 must be aligned to the same PPS before its frame tags match those of its peers. From then on you
 read measurements from the ring (``RING_PTR``, then ``RING_DATA0`` to ``RING_DATA3`` for each
 entry), and you keep the frames aligned with ``FRAME_ADJ``, writing it again only after
-``STATUS.frame_adj_pending`` has cleared. With release 1.1, read ``STATUS`` after each write: if
+``STATUS.frame_adj_pending`` has cleared. Read ``STATUS`` after each write: if
 bit 11 ``frame_adj_dropped`` is set, the write was refused, so clear the bit and write the
 adjustment again once ``frame_adj_pending`` is 0.
 
@@ -184,24 +177,21 @@ Keep-out
 
 A square of 359.10 um at the core's southwest corner, one fifth of the core side rounded up to
 whole rows, is kept free for the process monitor and the trim fuses, which are placed at assembly.
-In die coordinates it spans 362.88 to 721.98 um in x and in y. The design places no cell and draws no Metal1 to Metal5 shape there, signal or supply, and
-no Activ or GatPoly fill. Fourteen TopMetal1 straps (4 um, vertical) and twelve TopMetal2 straps
-(6 um, horizontal) of the core grid pass over it, alternately ``VDD`` and ``VSS``. The design
-makes no connection into the keep-out. The ``clk_core`` pad is the westmost pad on the south
-side, beside the keep-out. ``keepout.txt`` among the hand-off views lists the straps and the
-layers found inside the square in the merged GDS.
+In die coordinates it spans 362.88 to 721.98 um in x and in y. The design places no cell and draws
+no Metal1 to Metal5 shape there, signal or supply, and no Activ or GatPoly fill. Fourteen TopMetal1
+straps (4 um, vertical) and twelve TopMetal2 straps (6 um, horizontal) of the core grid pass over
+it, alternately ``VDD`` and ``VSS``. The design makes no connection into the keep-out. The
+``clk_core`` pad is the westmost pad on the south side, beside the keep-out. ``keepout.txt`` among
+the hand-off views lists the straps and the layers found inside the square in the merged GDS.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.0's final layout to ``build/handoff/``, with a
-manifest of their sizes and checksums, and ``make eco-handoff`` writes release 1.1's to
-``build/handoff_eco1/`` with a manifest of its own. The *Hand-off Views* notes tell how each view
-is written, and ``doc/handoff/`` keeps the small ones of release 1.0: the pad list, the keep-out,
-the scan chains, the manifest, and the IR drop and spare reports. ``doc/handoff/eco1/`` keeps
-release 1.1's chain list, manifest, IR drop and spare reports, and the list of the spare cells that
-the ECO uses. Release 1.1's views are written in the same way from the
-ECO layout.
+``make r2-handoff`` writes the views of the final layout to ``build/handoff_r2/``, with a manifest
+of their sizes and checksums. The *Hand-off Views* notes tell how each view is written.
+``doc/handoff/`` keeps the pad list and the keep-out, and ``doc/handoff/r2/`` the scan chains,
+the manifest and the spare report. ``doc/handoff/eco1/`` and the IR files in ``doc/handoff/``
+are those of release 1.1 and release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -227,24 +217,36 @@ ECO layout.
    * - ``pads.txt``, ``keepout.txt``, ``scan_chains.txt``
      - pad list with bond-pad centres, keep-out, and scan chains for ATPG
 
-Release 2.0
+Release 2.1
 -----------
 
-Release 2.0 is release 1.1's RTL laid out again on the same die. The outline, the pads and their
-order, the pins and their sides, the supplies, the keep-out and the constraints are unchanged, so
-the package, the bonding and the board need no change. The budgets at the pins, the clocks, the
-reset sequence, the self-test and the register bring-up above apply as written.
+Release 2.1 keeps the outline, the pads and their order, the pins and their sides, the supplies and
+the constraints of releases 1.1 and 2.0, so the package, the bonding and the board need no
+change. The budgets at the pins, the clocks, the reset sequence, the self-test and the register
+bring-up above apply as written. Every layer of the layout is new, so take all of release 2.1's
+views and none of an earlier release's. The scan chains are stitched in a new order, so the ATPG
+patterns must be generated again from ``doc/handoff/r2/scan_chains.txt``.
 
-Every layer of the layout is new, so take all of release 2.0's views and none of release 1.1's.
-``make r2-handoff`` writes them to ``build/handoff_r2/``: the GDS, the netlists, the SPEF, the
-constraints, the abstract and the timing models. At the workload release 2.0 draws 37.90 mW at
-the typical corner (R29), less than release 1.1's 39.05 mW, and its static drop is 0.24% on
-``VDD`` (R30). It is not signed off, and the README lists what is open. The scan chains are stitched in a new order, so the ATPG patterns must be generated again
-from ``doc/handoff/r2/scan_chains.txt``. The pad list and ``keepout.txt`` stay those in
-``doc/handoff/``.
+The keep-out grows from 355.32 um to 359.10 um on each side, so the square that the process
+monitor and the trim fuses may take is 3.78 um wider and taller than in earlier releases.
 
-In release 1.1 the sample clock mux stands beside the ``adc_clk`` pad. In release 2.0 it stands at
-the keep-out's northeast corner, and ``adc_clk`` reaches it over a trunk of its own. This changes
-the insertion delay of ``adc_clk`` inside the chip, and with it the setup and hold that the chip
-needs at ``adc_data``, so you must take the ADC interface's timing from release 2.0's timing
-views. ``dac_clk`` still shares the sample trunk with the DAC data up to the DAC pads.
+The sample clock mux stands at the keep-out's northeast corner, as in release 2.0, and
+``adc_clk`` reaches it over a trunk of its own. Take the ADC interface's timing from release
+2.1's timing views.
+
+Five repairs change what the host sees:
+
+- Ring word 3, the carrier pseudorange, is right for a peer whose carrier frequency
+  (``CARR_FREQ`` plus the loop's offset) is below zero. Earlier releases added the slot's sample
+  count in whole cycles at each of its set-ups.
+- With ``NODE.own_slot`` = 0 the whole burst goes out in the frame after an adjusted one. Earlier
+  releases cut it short or sent none after a ``FRAME_ADJ`` write or a filter adjustment. The
+  own slot 0 message still runs one frame late, so keep the own slot above 0 where the node
+  takes part in two-way exchanges.
+- A slot that starts while the previous slot's update or the next set-up runs, as after a PPS
+  restart, is not tracked and leaves no ring entry.
+- A ``RING_DATA3`` read after the writer has overwritten the snapshot's entry leaves the read
+  pointer on the next entry, which is then read next. Earlier releases skipped it.
+- Writing ``CTRL`` with ``enable`` and ``pps_align`` together, when the PPS edge comes in the
+  start's sample, gives one restart and clears ``pps_align``. Earlier releases left the alignment
+  pending and restarted again at the next PPS edge.

@@ -1,8 +1,84 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 repairs five faults of the function that releases 1.0 to 2.0 share, and gives the
+keep-out a full fifth of the core. Release 1.1's change is now part of ``rtl/`` and ``tb/``, and the
+repairs are made in the RTL itself. Release 2.0's flow lays the repaired RTL out again, so every
+layer of the GDS changes and release 2.1 needs a full mask set. Release 2.1 is the current
+release. It is not signed off (R32), and the README gives its figures and open items.
+
+Repairs
+~~~~~~~
+
+Each repair has a bench test that fails on release 2.0's RTL and passes on release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Fault in releases 1.0 to 2.0
+     - Repair
+     - Bench test
+   * - Ring word 3 of a peer whose carrier frequency *F* (``CARR_FREQ`` plus ``carr_rate``) is
+       below zero gains the slot's sample count *N* in whole cycles at each set-up.
+     - The set-up's phase advance takes *F* as a signed number. The low half of the product
+       keeps its top bit, which it lost once *N* reached 2^21 samples.
+     - ``carrier_sign``
+   * - With own slot 0, the burst after a frame whose last slot ``FRAME_ADJ`` or the clock filter
+       adjusted is cut short or not sent, and ``tx_underrun`` is set.
+     - The time base marks each sample with the transmit lead's wrap and index, taken from the
+       slot's real length, and the receive FIFO carries them to the transmit NCO.
+     - ``lead_adjust``
+   * - A slot that starts while the previous slot's update or the next set-up runs, as after a
+       PPS restart, is tracked with the previous set-up and writes a record and loop state.
+     - ``slot_active`` falls in the cycle after each first sample, so a set-up serves only the
+       slot that starts next.
+     - ``pps_update``
+   * - A ``RING_DATA3`` read after the writer overwrote the snapshot's entry skips an unread
+       entry.
+     - ``ring_advance`` moves the read pointer only while it still addresses the snapshot's entry.
+     - ``snap_overrun``
+   * - An enable and a PPS alignment in the same sample leave ``pps_align`` set, and the next
+       PPS edge restarts the time base again.
+     - A PPS edge in the start's sample counts as the alignment.
+     - ``enable_align``
+   * - The keep-out is 94 rows, 355.32 um, 1.51 um short of a fifth of the core.
+     - 95 rows, 359.10 um on each side, and a floorplan check that measures the blockages and
+       the free square on the layout.
+     - ``make r2-test-check-floorplan``
+
+What stays
+~~~~~~~~~~
+
+The die and core outline, the pads and their order, the pins and their sides, the power grid, the
+routing layers, the clock names, the modes and the constraints are release 2.0's, and so is the
+flow under ``flow/r2/`` but for one change in its ECO stage: a ``buf_16`` clock buffer whose far
+loads lie on opposite sides gets a copy beside it for each group of them (R31). The
+deliverables and the way to rebuild them are those of release 2.0 below. ``make signoff`` builds
+and signs off release 2.1, and the pad list and the keep-out in ``doc/handoff/`` and the files in
+``doc/handoff/r2/`` are release 2.1's.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+Releases 1.0, 1.1 and 2.0 build and sign off at commit e3f8087. Release 1.1's ECO scripts and
+patches stay in the tree but are no longer built or run: ``eco/rtl.patch`` and ``eco/tb.patch``,
+``flow/eco1.tcl``, ``flow/eco1_nets.py``, ``flow/eco1_timing.tcl``, ``scripts/eco1.mk``,
+``scripts/check_base_layers.py``, ``design_eco1.json`` and the configurations
+``signoff/helmsman.toml`` and ``signoff/helmsman_eco1.toml``. The register block's unit test of
+release 1.1 (``eco/spi_registers_tb.sv``) runs on ``rtl/`` in CI. The rules of release 1.0's own
+flow (``make place``, ``make gds`` and the other targets without the ``r2-`` prefix) stay in the
+Makefile. They now lay out the current RTL with release 1.0's clock tree, which no release uses,
+and no run has tried them since commit e3f8087.
+
 Release 2.0
 -----------
+
+This section describes release 2.0 as released. It builds at commit e3f8087, where ``make signoff``
+signs it off, as releases 1.0 and 1.1 below do with ``make signoff-releases-1``.
 
 Release 2.0 lays out release 1.1's function again on the same outline, to take back power and
 area. Its netlist is synthesized from release 1.1's patched RTL (``rtl/`` with ``eco/rtl.patch``),
@@ -10,21 +86,20 @@ the netlist against which release 1.1's ECO was proved, and its bench is release
 changes, so the function is release 1.1's, and only the order of the scan chains differs (see
 Layout changes). The layout is new and every layer of the GDS changes, so release 2.0 needs a full
 mask set. The measured figures are in the README, section Release 2.0, and in the run records.
-Release 2.0 is the current release. It draws less power at the workload than release 1.1
+It draws less power at the workload than release 1.1
 (37.90 against 39.05 mW) and meets every other target, but it misses its power goal of 35.1 mW
 and is not signed off (R30).
 
 What stays
 ~~~~~~~~~~
 
-The die and core outline, the pads and their order, the pins and their sides, the power grid and
-the routing layers are release 1.1's. So are the clock names, the modes and the constraints in
-``constraints/``. The pad list in ``doc/handoff/`` holds for release 2.0 unchanged. The keep-out
-file there is written from release 2.0's layout, and its sign-off compares both with the ones
-rebuilt from its layout.
+The die and core outline, the pads and their order, the pins and their sides, the keep-out, the
+power grid and the routing layers are release 1.1's. So are the clock names, the modes and the
+constraints in ``constraints/``. The pad list and the keep-out file in ``doc/handoff/`` hold for
+release 2.0 unchanged, and its sign-off compares them with the ones rebuilt from its layout.
 
-Releases 1.0 and 1.1 share the floorplan settings under ``flow/``, so a rebuild of either now lays
-out the larger keep-out below and no longer repeats R19's GDS or its committed hand-off files.
+Releases 1.0 and 1.1 stay buildable as released. Their flow files are unchanged, and
+``make signoff-releases-1`` rebuilds both and signs them off as in R19.
 
 Layout changes
 ~~~~~~~~~~~~~~
@@ -32,11 +107,6 @@ Layout changes
 Release 2.0 takes power and area back in the clock distribution, the scan order and the margins
 of the repairs. The flow of release 2.0 is in ``flow/r2/``, and ``scripts/release2.mk`` runs it.
 
-- The keep-out at the core's southwest corner grows from 94 rows (355.32 um) to 95 rows
-  (359.10 um) on each side, so that it covers a full fifth of the core side (356.83 um). Release
-  1.1's square left a strip of 1.51 um inside the fifth with rows, cells and Metal1 rails in it.
-  The rows beside the keep-out, the clock root at its southeast corner and the sample clock mux
-  at its northeast corner move out with it.
 - ``clk_core`` is distributed from the southwest corner. The pad drives one ``buf_8`` at the
   keep-out's southeast corner and nothing else. From there a spine of ``buf_16`` repeaters, at
   most 350 um apart on Metal4 and Metal5 with double width and spacing, reaches the top node of
@@ -105,7 +175,7 @@ small ones that are kept in the repository to ``doc/handoff/r2/``.
      - ``helmsman_chip.lef``, ``helmsman_chip_{slow,typ,fast}.lib``
    * - Scan chain list
      - ``doc/handoff/r2/scan_chains.txt``
-   * - Pad list, unchanged, and the keep-out of 359.10 um
+   * - Pad list and keep-out, unchanged
      - ``doc/handoff/pads.txt``, ``keepout.txt``
    * - Spare cells and decap
      - ``doc/handoff/r2/spares.txt``
