@@ -2901,6 +2901,18 @@ module helmsman_tb;
     chip_reset(250.0);
     configure(4, 256, 192, 3, 3, 3, 64'h0, 32'h0100_0000);
 
+    // Check that an alignment with the time base stopped waits for the enable
+    write_ctrl(32'h4);
+    pulse_pps(edge_sample);
+    wait_samples(16);
+    read_time(count);
+    check(count == 0, $sformatf("enable_align: TIME reads %0d after a PPS rise with only pps_align set, so the time base started without the enable",
+                                count));
+    expect_register(REG_CTRL, 32'hFF, 32'h04, "enable_align: CTRL after a PPS rise with the time base stopped (pps_align waits)");
+    expect_register(REG_STATUS, 32'h400, 32'h400, "enable_align: STATUS.pps_align_pending with the time base stopped");
+    write_ctrl(32'h0);
+    wait_samples(16);
+
     // Find the start of a timed enable
     timed_ctrl_write(32'h1, -1, reference);
     measure_count_base();
