@@ -175,10 +175,11 @@ proc take_wire {net wire} {
                 }
             }
             8 {
+                # Take a patch as the wire's width around its point, since OpenROAD's Tcl cannot read its offsets
                 if {$previous ne "" && [$decoder getLayer] in $low_layers} {
                     lassign $previous x y
-                    lassign [$decoder getRect] dx1 dy1 dx2 dy2
-                    take_shape wires $name [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]
+                    set half [expr {$width / 2}]
+                    take_shape wires $name [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
                 }
             }
         }
@@ -197,13 +198,10 @@ foreach net [$block getNets] {
             take_box supply [$net getName] $box
         }
     }
+    # Decode every wire, since OpenROAD's Tcl cannot read a wire's bounding box
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set box [$wire getBBox]
-    if {$box eq "NULL" || $box eq ""} { take_wire $net $wire; continue }
-    if {[$box xMax] > $corner_x && [$box yMax] > $corner_y && max([$box xMin] - $corner_x, [$box yMin] - $corner_y) < 2 * $fifth} {
-        take_wire $net $wire
-    }
+    take_wire $net $wire
 }
 if {$free_side > [$core dx]} { set free_side [$core dx] }
 verdict keepout_free [expr {$free_side >= $fifth}] \
