@@ -329,3 +329,13 @@ paths, the cause and the fix.
      - 0 router violations
      - 1.209 mm2 of cells, 38.35 mW
      - r31_repairs.rst
+   * - R32
+     - 2e67c51
+     - release 2.1, closing sign-off from a clean checkout: SIGNOFF OPEN (electrical, goals); the routed floorplan check failed (mended in eb18b24); later steps still running when recorded
+     - +0.795 (sign-off)
+     - 0
+     - +0.087 (sign-off, fast)
+     - 0
+     - 0
+     - as R31, 38.35 mW, IR 0.21%
+     - r32_closing.rst
