@@ -331,7 +331,7 @@ paths, the cause and the fix.
      - r31_repairs.rst
    * - R32
      - 2e67c51
-     - release 2.1, closing sign-off from a clean checkout: SIGNOFF OPEN (electrical, goals); the routed floorplan check failed (mended in eb18b24); later steps still running when recorded
+     - release 2.1, closing sign-off from a clean checkout: SIGNOFF OPEN (electrical, goals); the routed floorplan check stopped with an error (mended in eb18b24), every other step passed but the listed routed proof
      - +0.795 (sign-off)
      - 0
      - +0.087 (sign-off, fast)

@@ -5,8 +5,9 @@ This run was ``make signoff`` on a clean checkout of commit 2e67c51 on 8 threads
 folder copied beside the checkout so that the lock check could compare. It rebuilt release 2.1
 from its RTL to the merged GDS, wrote the hand-off views, ran the whole sign-off command on
 ``signoff/helmsman_r2.toml`` (72 minutes for the command) and then every project check, report
-and bench run in one pass. The layout took 25 minutes and repeats R31's. When this record was written, 160 minutes
-in, the run had reached the BIST run's failure case, and the steps after it were still running.
+and bench run in one pass. The layout took 25 minutes and repeats R31's. The run took 192 minutes and ended with exit
+status 2: the floorplan check on the routed layout and its failure case stopped with an error,
+and the routed netlist's direct proof ended undecided, the listed ``r2_routed_proof``.
 
 ::
 
@@ -93,10 +94,23 @@ Project checks and reports
    * - BIST on the routed netlist with slow-corner delays
      - passed, with 1,803 reported timing-check violations in the crossings and the sample
        domain (R19: 1,841)
-   * - BIST's failure case, the fill timing, the clock and hold-class reports, the flow's slack
-       against sign-off's, the regression over seeds 1 to 20, the window run and the routed
-       netlist's direct proof
-     - still running when this record was written
+   * - BIST with every SRAM read 3 ns slower
+     - failed, as its failure case requires
+   * - Timing with the metal fill as grounded metal (+9.7% capacitance)
+     - PASS, worst +0.069 ns (func fast hold), func slow setup +0.509 ns; the case with a
+       negative slack refused
+   * - Clock targets, slow corner, func, shift, capture
+     - PASS 9 of 9: insertion 2.990 ns from the core root and 3.448 ns from the pad, skew
+       0.224 ns; hold cells 989, PASS; the failure case refused the late clock, the skew, the
+       hold cells and the cut report
+   * - Flow's slack against sign-off's, 100 worst paths, 4 modes, 2 corners
+     - PASS 16 of 16, 0.0000 ns everywhere; the failure case refused both differences
+   * - Regression, seeds 1 to 20, twelve runs each
+     - 240 of 240 passed; the table's three bad cases refused
+   * - Window run and its early-step case
+     - passed in 16.6 s; the case refused as it should
+   * - Routed netlist's direct proof against the RTL
+     - undecided (exit 2), as in R25 and R30, listed
 
 The floorplan check was mended after this run (eb18b24). Every wire is now decoded, and a patch
 is taken as the wire's width around its point. On the same layout in the main tree the check
@@ -104,5 +118,5 @@ passes 17 of 17, with a free square of 359.32 um, and its failure case fails ``k
 ``keepout_wires`` as it should. CI on that commit ran the placed layout's check and both of its
 failure cases.
 
-Because the floorplan check failed, ``make signoff`` will exit with an error however the
-remaining steps end. ``make r2-drc-extra`` was not run on release 2.1.
+Not run: ``make r2-drc-extra`` on release 2.1, and the bench of commit 46b38aa, whose
+``enable_align`` now catches the time base mutant, in a whole sign-off run.
